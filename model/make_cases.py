@@ -675,7 +675,18 @@ def pix_reset():
 
 
 def hclk_reset():
-    return reset_case("hclk_reset", 89, 4)
+    spots, taps = make_spots(89, 4)
+    case = CaseFile("hclk_reset", 4, 191, 256, 8, [
+        "w_h 0, so every frame is independent of the hypotheses. Block 1 moves the origin to",
+        "x 7 and applies from frame 1. The hclk reset run cuts its commit before the front-end",
+        "copy, commits it again and cancels that commit's back-end copy, so frame 1 runs on the",
+        "new grid and the hypotheses are invalid until frame 1 has been scored.",
+        "The expect lines hold for a run without the resets.",
+    ])
+    case.block(block(origin=(3, 2), pitch=(8, 6), vote=(128, 0, 15, 1), taps=taps))
+    case.block(block(origin=(7, 2), pitch=(8, 6), vote=(128, 0, 15, 1), taps=taps))
+    case.event("commit 0 1 10 1")
+    return case, spots
 
 
 GENERATORS = (workload, commit_boundary, markers, grid_extremes, table_short, hyp_clear,

@@ -17,6 +17,9 @@ fixed by the RTL, seed 0).
    * - with the checks below
      - 28 of 30
      - 18 of 20
+   * - with a grid-moving commit cancelled by ``hresetn``
+     - 28 of 30 (1 more proved equivalent)
+     - 19 of 20
 
 Checks added, each written from the specification and seen to fail on a
 hand-mutated copy of the RTL:
@@ -33,6 +36,14 @@ hand-mutated copy of the RTL:
   subframe's sums in the same bank alone (107).
 - A commit pending at a frame start holds that frame's f2 rows while the
   output is stalled, so the frame runs wholly with the new configuration (26).
+- In the ``hclk_reset`` run the commit between the copies moves the grid
+  (origin x 3 to 7). STATUS reads SUSPECT with HYP_VALID 0 halfway through
+  the results of the next frame, because the last row of the earlier frame
+  was still being scored at the cancel, and HYP_VALID reads 1 after the last
+  frame (95).
+- ``hresetn`` falling one cycle after the last result of a frame, just after
+  the back-end copy, must leave STATUS.SUSPECT set. The reset used to fall
+  three cycles later and reached only the last cycle of the window.
 
 Survivors, listed as weaknesses of the bench:
 
@@ -41,7 +52,13 @@ Survivors, listed as weaknesses of the bench:
   edge during reset from signals that reset holds, and the reset
   synchronizer gives at least two edges, so we see no input that shows them.
   Not proved.
-- 5 (``u_psum_ctrl.queue_count_q[1]`` stuck at 0): by reading the RTL the
-  segment queue never holds two entries. Not confirmed by a probe or a proof.
-- 95 (``u_vote.clean_q`` stuck at 1): shows only when ``hresetn`` cancels a
-  pending commit that changed the grid, which no run does yet.
+- 5 (``u_psum_ctrl.queue_count_q[1]`` stuck at 0): the segment queue never
+  holds even one entry, whatever the input. The spot window sends a segment
+  only on the second pair of a window, and that pair never starts another
+  segment, so ``seg_valid`` is never high in two consecutive clocks. A
+  segment takes two clocks, so the next one always finds the pipeline free.
+  A one-off k-induction proof (SymbiYosys, spot window and partial-sum
+  control together, every input free, not kept in the repository) holds
+  ``queue_count_q`` at 0, and it fails as soon as an extra free segment input
+  is ORed in. A probe in all ten runs saw no back-to-back segments. No test
+  can reach it. The queue could be removed from the RTL.

@@ -1337,6 +1337,8 @@ module dpu_tb;
   // HCLK RESET RUN
   int commit_count_min = 0;
   int commit_count_max = 0;
+  int reset_commit_block = 0;     // block of the case's commit, made by the plan in frame 0
+  int reset_commit_key = 0;
 
   // First access after an hclk reset
   typedef enum int {FIRST_COMMIT, FIRST_COMMIT_SECOND_CYCLE, FIRST_STATUS} first_access_t;
@@ -1380,6 +1382,7 @@ module dpu_tb;
   task automatic hclk_reset_plan();
     logic [31:0] data;
     realtime reset_time;
+    bit grid_moved;
 
     // Frame 0 f0: no commit in flight
     while (!(source_frame == 0 && source_subframe == 0 && source_line >= 10)) @(progress);
@@ -1389,10 +1392,14 @@ module dpu_tb;
     hclk_recover(1'b0, 1'b0, reset_time);
     bus_put();
 
-    // Frame 0 f1: right after COMMIT, before the copy at the frame start
-    while (!(source_frame == 0 && source_subframe == 1 && source_line >= 10)) @(progress);
+    // Frame 0 f1: the case's commit, cut right after COMMIT and before the copy at the
+    // frame start, then made again by the recovery
+    while (started_key < reset_commit_key) @(progress);
     bus_get();
+    for (int i = 0; i < block_length[reset_commit_block]; i++)
+      ahb_write(block_address[reset_commit_block][i], block_data[reset_commit_block][i]);
     enable_and_commit();
+    last_block = reset_commit_block;
     ahb_idle(2);
     reset_time = $realtime;
     hclk_reset_pulse(5);
@@ -1416,16 +1423,38 @@ module dpu_tb;
     enable_and_commit();
     bus_put();
 
-    // Frame 2: three cycles after the back-end copy, with the acknowledge
-    // still on its way
-    while (!(source_frame == 2 && sink_frames_done >= 2)) @(progress);
-    repeat (3) @(posedge pix_clk);
-    suspect_allowed[2] = 1'b1;
+    // Halfway through the results of frame 1. A cancelled copy that moved the grid leaves
+    // the hypotheses invalid until frame 1 has been scored whole. Frame 0 does not count,
+    // because its last row was still being scored at the cancel.
+    grid_moved = grid_ox[1] != grid_ox[0] || grid_oy[1] != grid_oy[0] ||
+                 grid_px[1] != grid_px[0] || grid_py[1] != grid_py[0];
+    while (!(sink_frame == 1 && sink_index >= RESULTS_PER_FRAME / 2)) @(posedge pix_clk);
     bus_get();
+    ahb_read(REG_STATUS, data);
+    bus_put();
+    if (data[STATUS_SUSPECT] !== 1'b1 || data[STATUS_HYP_VALID] !== !grid_moved)
+      fail($sformatf("STATUS 0x%08h during frame 1, expected SUSPECT and HYP_VALID %0b after the cancelled copy %s the grid",
+                     data, !grid_moved, grid_moved ? "that moved" : "that kept"));
+
+    // Frame 2: just after the back-end copy, with the acknowledge still on its way. The
+    // reset falls a cycle after the last result of frame 1 is taken, so the flag rises
+    // about three cycles after that result and at most 4 cycles after the copy. Had the
+    // copy not been made yet, it would be cancelled, so the mark is required either way.
+    // The shadow set clears at once while the flag takes two cycles to cross, so the copy
+    // may take reset values. A result of frame 2 with confidence 0 passes whatever its depth.
+    while (source_frame != 2) @(progress);
+    bus_get();
+    if (sink_frames_done >= 2) fail("frame 1 had left before frame 2 began");
+    while (sink_frames_done < 2) @(progress);
+    @(posedge pix_clk);
+    suspect_allowed[2] = 1'b1;
     reset_time = $realtime;
     hclk_reset_pulse(5);
     commit_count_max++;
     hclk_recover(1'b1, 1'b1, reset_time, FIRST_STATUS);
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_SUSPECT] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: no SUSPECT after hresetn just after the back-end copy", data));
     bus_put();
 
     // Frame 3: well after the commit completed
@@ -1447,6 +1476,7 @@ module dpu_tb;
 
   task automatic run_hclk_reset();
     logic [31:0] data;
+    int commits;
 
     if (case_frames < 4) begin
       fail("the hclk_reset run needs a case of at least 4 frames");
@@ -1454,6 +1484,21 @@ module dpu_tb;
     end
     commit_count_min = (block_count > 0) ? 1 : 0;
     commit_count_max = commit_count_min;
+
+    // The plan makes the case's commit itself, in f1 or f2 of frame 0
+    reset_commit_key = line_key(0, 1, 10);
+    commits = 0;
+    for (int i = line_events.size() - 1; i >= 0; i--)
+      if (line_events[i].kind == EVENT_COMMIT) begin
+        reset_commit_block = line_events[i].value;
+        reset_commit_key = line_events[i].key;
+        commits++;
+        line_events.delete(i);
+      end
+    if (commits > 1 || reset_commit_key < line_key(0, 1, 0) || reset_commit_key >= line_key(1, 0, 0)) begin
+      fail("the hclk_reset run takes one commit, in f1 or f2 of frame 0");
+      return;
+    end
     fork
       hclk_reset_plan();
     join_none
@@ -1468,6 +1513,9 @@ module dpu_tb;
     ahb_read(REG_COMMIT_COUNT, data);
     if (int'(data) < commit_count_min || int'(data) > commit_count_max)
       fail($sformatf("COMMIT_COUNT %0d, expected %0d to %0d", data, commit_count_min, commit_count_max));
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_HYP_VALID] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: no hypotheses after frame 3, which was scored whole after the last commit", data));
     bus_put();
     $display("%0d results with confidence 0 while the configuration was suspect", suspect_results);
     if (suspect_results == 0) fail("no result left with confidence 0 after hresetn between the copies");
