@@ -125,13 +125,15 @@ cts: trunk
 	  $(CTS_DIR)/4_cts.odb,$(CLOCK_VARS),$(CTS_RUN) flow/cts.tcl,$(CTS_DIR)/logs)
 
 # One session for each corner, since the SRAMs' typical view would otherwise
-# stand in for every corner at once. Limits can be set on the command line.
+# stand in for every corner at once. Parasitics are the placement estimate,
+# or with CLOCK_SPEF_DIR the extracted ones of each corner. Limits can be set
+# on the command line.
 CLOCK_ODB ?= $(CTS_DIR)/4_cts.odb
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 clock-report:
 	@mkdir -p $(CTS_DIR)/reports
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CELL_LIB_DIR=$(CELL_LIB_DIR) REPORT_DIR=$(CTS_DIR)/reports \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$$corner.spef) CELL_LIB_DIR=$(CELL_LIB_DIR) REPORT_DIR=$(CTS_DIR)/reports \
 	    openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/clock_report.tcl \
 	    > $(CTS_DIR)/reports/clock_$$corner.log 2>&1; code=$$?; \
 	  grep -E '^(pix_clk|hclk|FAIL)' $(CTS_DIR)/reports/clock_$$corner.log; \
@@ -168,7 +170,7 @@ clean:
 # ROUTE
 # The tree comes from the cts target, unless CTS_ODB names a database on the command line.
 CTS_ODB ?= $(RESULTS_DIR)/4_cts.odb
-ROUTE_VARS = $(LAYOUT_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ODB
+ROUTE_VARS = $(LAYOUT_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ODB HOLD_MARGIN
 export CTS_ODB
 .PHONY: route final
 
@@ -212,6 +214,14 @@ OUTLINE_LIMITS_strip = --utilization 48
 OUTLINE_LIMITS ?= $(OUTLINE_LIMITS_$(OUTLINE))
 outline-report:
 	openroad -no_init -no_splash -exit -python scripts/outline_report.py $(OUTLINE_ODB) $(OUTLINE_LIMITS)
+
+# SIGN-OFF
+.PHONY: signoff power-sources
+signoff:
+	bash scripts/signoff.sh
+
+power-sources: floorplan
+	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(RESULTS_DIR)/1_floorplan.odb signoff/$(DESIGN).toml
 
 # CONTINUOUS INTEGRATION
 ci:

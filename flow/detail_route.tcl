@@ -28,12 +28,15 @@ puts "router markers after detailed route: $markers"
 
 write_db $results_dir/5_route.odb
 write_def $results_dir/5_route.def
+
+# A dirty route still goes on to the GDS, so that the sign-off run lists
+# every fault. Only a database with unrouted nets stops here.
 if { ![design_is_routed] } {
   fail "some nets are not routed"
 }
 if { $markers > 0 } {
-  fail "$markers router markers, see $report_dir/5_route_drc.rpt"
+  puts "FLOW-WARNING: $markers router markers, see $report_dir/5_route_drc.rpt"
 }
 if { $antenna_nets > 0 } {
-  fail "$antenna_nets nets break the antenna rules, see $report_dir/drt_antennas.rpt"
+  puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/drt_antennas.rpt"
 }

@@ -176,23 +176,89 @@ foreach row [list $row_north $row_south] {
   }
 }
 
-# In the base the strip to be ceded holds no logic, and its rows are cut
-# off so that it takes no taps either.
+# Rows are cut wherever no cell may stand, so that tapcell puts no tap there.
+proc cut_rows { boxes } {
+  global block site_width dbu
+  set site_dbu [expr { round($site_width * $dbu) }]
+  set min_sites [expr { int(ceil($::env(MIN_ROW_WIDTH) / $site_width)) }]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set free [list [list [$row_box xMin] [$row_box xMax]]]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $y0 >= [$row_box yMax] || $y1 <= [$row_box yMin] } {
+        continue
+      }
+      set left {}
+      foreach span $free {
+        lassign $span a b
+        if { $x1 <= $a || $x0 >= $b } {
+          lappend left $span
+          continue
+        }
+        if { $x0 > $a } {
+          lappend left [list $a $x0]
+        }
+        if { $x1 < $b } {
+          lappend left [list $x1 $b]
+        }
+      }
+      set free $left
+    }
+    if { [llength $free] == 1 && $free == [list [list [$row_box xMin] [$row_box xMax]]] } {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set origin_x [lindex [$row getOrigin] 0]
+    set y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach span $free {
+      lassign $span a b
+      set first [expr { ($a - $origin_x + $site_dbu - 1) / $site_dbu }]
+      set last [expr { ($b - $origin_x) / $site_dbu }]
+      if { $last - $first >= $min_sites } {
+        odb::dbRow_create $block ${name}_$index $site [expr { $origin_x + $first * $site_dbu }] $y $orient \
+          HORIZONTAL [expr { $last - $first }] $site_dbu
+        incr index
+      }
+    }
+  }
+}
+
+# The global router's gcells are 15 met2 pitches (6.9 um) from the die's
+# origin. A gcell that a macro's edge crosses has no capacity on the layer
+# that runs across that edge, so a pin placed in it cannot leave that way:
+# route-2 left its only 12 overflow on such pins just above row N. Each
+# macro's box and halo is therefore widened out to whole gcells, and the
+# rows there are cut.
+set gcell_dbu [expr { 15 * [[$tech findLayer met2] getPitch] }]
+set halo_dbu [expr { round($::env(MACRO_HALO) * $dbu) }]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend keepouts [list \
+    [expr { (([$box xMin] - $halo_dbu) / $gcell_dbu) * $gcell_dbu }] \
+    [expr { (([$box yMin] - $halo_dbu) / $gcell_dbu) * $gcell_dbu }] \
+    [expr { (([$box xMax] + $halo_dbu + $gcell_dbu - 1) / $gcell_dbu) * $gcell_dbu }] \
+    [expr { (([$box yMax] + $halo_dbu + $gcell_dbu - 1) / $gcell_dbu) * $gcell_dbu }]]
+}
+
+# In the base the strip to be ceded holds no logic and no taps.
 if { $outline == "base" } {
   set core [$block getCoreArea]
   set site_dbu [expr { round($site_width * $dbu) }]
   set strip_x [expr { [$core xMin] + round($::env(STRIP_START) * $dbu) }]
   set strip_x [expr { $strip_x - ($strip_x - [$core xMin]) % $site_dbu }]
   odb::dbBlockage_create $block $strip_x [$core yMin] [$core xMax] [$core yMax]
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr { ($strip_x - $x) / $site_dbu }] $site_dbu
-  }
+  lappend keepouts [list $strip_x [$core yMin] [$core xMax] [$core yMax]]
 }
+cut_rows $keepouts
 
 # SCAN
 source [file join [file dirname [info script]] scan_replace.tcl]

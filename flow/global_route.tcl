@@ -27,6 +27,26 @@ if { [catch { global_route -congestion_report_file $report_dir/congestion.rpt -v
   fail "global routing overflowed ($message), see $report_dir/congestion.rpt"
 }
 
+# TIMING REPAIR
+# The tree's figures came from placement parasitics; the routes' own are
+# longer across the macro rows. Repair as the stock flow does at this stage:
+# slew and capacitance first, then setup and hold, each followed by
+# legalisation and an incremental route of the nets that moved.
+proc route_moved_cells {} {
+  global report_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
+}
+estimate_parasitics -global_routing
+report_timing_summary $report_dir/5_1_grt_before_repair.rpt
+repair_design
+route_moved_cells
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+route_moved_cells
+
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose

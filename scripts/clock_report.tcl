@@ -74,7 +74,12 @@ if { [catch {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
   if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+    if { ![file exists $::env(CLOCK_SPEF)] } {
+      error "no parasitics at $::env(CLOCK_SPEF)"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CLOCK_SPEF)] 1]
     read_spef $::env(CLOCK_SPEF)
+    sta::set_path_divider /
   } else {
     estimate_parasitics -placement
   }

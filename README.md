@@ -76,6 +76,9 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make place       # synthesis through detailed placement (NUM_THREADS, default 4)
     make early       # signoff --early on the placed database
     make trunk cts   # placed pix_clk trunk, leaf trees, repair at both corners
+    make route final # global and detailed routing, fill, final database, netlist and GDS
+    make signoff     # the whole flow from the committed files, then `signoff run` and the own checks
+    make power-sources   # regenerate the IR-drop feed points in signoff/dpu.toml from the floorplan
     make clock-report    # own check: pix_clk insertion delay and skew at every corner
     make scan-shift      # own check: shift through all 8 chains of the scan netlist
     make xcheck          # own check: no unknown control output after reset (Icarus)
