@@ -36,10 +36,10 @@ KIT_SRAM_LIBS = $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
 SRAM_LEFS = $(SRAM_MACROS:%=$(KIT_DIR)/%.lef)
 SRAM_LIBS = $(SRAM_MACROS:%=$(KIT_DIR)/%_TT_1p8V_25C.lib)
 
-SYNTH_VARS = DESIGN RTL_FILES LIB_SLOW KIT_SRAM_LIBS DONT_USE_CELLS CLOCK_PERIOD_PS ADDER_MAP
+SYNTH_VARS = DESIGN RTL_FILES LIB_SLOW KIT_SRAM_LIBS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DELAY_PS ADDER_MAP
 LAYOUT_VARS = DESIGN OUTLINE SDC RESULTS_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEF \
   LIB_SLOW LIB_FAST SRAM_LEFS SRAM_LIBS DONT_USE_CELLS
-FLOORPLAN_VARS = $(LAYOUT_VARS) NETLIST PIN_FILE CORE_WIDTH CORE_HEIGHT CORE_MARGIN STRIP_START \
+FLOORPLAN_VARS = $(LAYOUT_VARS) NETLIST PIN_FILE CORE_WIDTH CORE_HEIGHT CORE_MARGIN STRIP_START PORT_COLUMN \
   MACRO_HALO MIN_ROW_WIDTH TAP_DISTANCE
 PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS_pix_clk SCAN_CHAINS_hclk
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PLACE_VARS) NUM_THREADS SYNTH_DIR PIN_FILE)
@@ -103,17 +103,17 @@ gpl: floorplan
 
 place: gpl
 	$(call stage,place,$(RESULTS_DIR)/3_1_gpl.odb $(SDC_FILES) flow/place.tcl flow/common.tcl,\
-	  $(RESULTS_DIR)/3_place.odb,$(PLACE_VARS) STRIP_START,$(OPENROAD) flow/place.tcl)
+	  $(RESULTS_DIR)/3_place.odb,$(PLACE_VARS) STRIP_START PORT_COLUMN,$(OPENROAD) flow/place.tcl)
 
 # CLOCK TREE
 # The trunk and the tree are built from the placed database into a folder of their own.
 CTS_DIR = $(RESULTS_DIR)
 PLACE_ODB = $(RESULTS_DIR)/3_place.odb
 CLOCK_VARS = $(PLACE_VARS) CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_TRUNK_LIMIT \
-  CLOCK_LEAF_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN
+  CLOCK_LEAF_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 CTS_RUN = PLACE_ODB=$(PLACE_ODB) RESULTS_DIR=$(CTS_DIR) REPORT_DIR=$(CTS_DIR)/reports $(OPENROAD)
 export CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_TRUNK_LIMIT CLOCK_LEAF_LIMIT \
-  CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN
+  CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 .PHONY: trunk cts clock-report
 
 trunk: place
@@ -158,10 +158,14 @@ EARLY_ODB ?= $(BUILD)/flow/base/3_place.odb
 early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB)
 
-PICTURE = $(BUILD)/flow/base/place.png
-picture: place
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(BUILD)/flow/base PICTURE=$(PICTURE) PICTURE_WIDTH=900 \
-	  $(OPENROAD) flow/picture.tcl > $(BUILD)/flow/base/logs/picture.log 2>&1
+# The placement density of 3_place.odb, or with PICTURE_MODE=routing the
+# signal wires of the final database.
+PICTURE_MODE ?= placement
+PICTURE_ODB = $(if $(filter routing,$(PICTURE_MODE)),$(BUILD)/flow/base/6_final.odb,$(BUILD)/flow/base/3_place.odb)
+PICTURE = $(BUILD)/flow/base/$(PICTURE_MODE).png
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_MODE=$(PICTURE_MODE) PICTURE=$(PICTURE) \
+	  PICTURE_WIDTH=900 $(OPENROAD) flow/picture.tcl > $(BUILD)/flow/base/logs/picture.log 2>&1
 	@size=$$(stat -c %s $(PICTURE)); echo "$(PICTURE): $$size bytes"; test $$size -le 204800
 
 clean:
@@ -172,7 +176,7 @@ clean:
 CTS_ODB ?= $(RESULTS_DIR)/4_cts.odb
 ROUTE_VARS = $(LAYOUT_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ODB HOLD_MARGIN
 export CTS_ODB
-.PHONY: route final
+.PHONY: route eco final
 
 route: $(if $(filter command line,$(origin CTS_ODB)),,cts)
 	$(call stage,global_route,$(CTS_ODB) $(SDC_FILES) flow/global_route.tcl flow/common.tcl,\
@@ -189,8 +193,13 @@ GDS_RUN = klayout -b -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/sky130hd.ly
   -rd def_file=$(RESULTS_DIR)/6_final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
   -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd out_file=$(RESULTS_DIR)/6_final.gds -rd top=$(DESIGN)
 
-final: route
-	$(call stage,final,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/common.tcl,\
+# Timing repair on extracted parasitics, as an ECO on the routed database.
+eco: route
+	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/common.tcl,\
+	  $(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(RESULTS_DIR)/5_2_eco.odb flow/final.tcl flow/common.tcl,\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS),$(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(RESULTS_DIR)/6_final.def flow/gds.py,$(RESULTS_DIR)/6_final.gds,$(GDS_VARS),$(GDS_RUN))
 

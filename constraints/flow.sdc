@@ -19,7 +19,6 @@ source $constraints_dir/depth.sdc
 source $constraints_dir/ahb.sdc
 source $constraints_dir/bus_reset_func.sdc
 source $constraints_dir/test_ports.sdc
-source $constraints_dir/pix_reset_func.sdc
 source $constraints_dir/crossings.sdc
 
 # TEST CONTROLS ACROSS CLOCKS
@@ -29,6 +28,14 @@ set_false_path -from [get_clocks pix_clk] -through [get_ports {test_mode scan_en
 
 # Likewise from the hclk budget into pix_clk registers.
 set_false_path -from [get_clocks hclk] -through [get_ports {test_mode scan_en}] -to [get_clocks pix_clk]
+
+# PIXEL RESET
+# Bounded as in func, and with removal timed at the registers' mean clock
+# arrival as in test mode, where the synchronizer is bypassed. Without the
+# removal check the flow left the synchronizer flops 0.63 ns short in shift
+# and capture (route-3).
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_input_delay {*}$pix_clk_outside 0.0 [get_ports pix_rst_n]
 
 # SCAN ENABLE
 # scan_en changes only between shift and capture, under the tester's 50 ns

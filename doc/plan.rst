@@ -692,17 +692,25 @@ Keep-outs
    * - macro halo
      - 2 um all round
      - taps and the power grid stay off the macro edge
+   * - macro box and halo, widened to whole 6.9 um gcells
+     - rows cut
+     - a gcell that a macro edge crosses has no routing capacity across that edge
    * - row pieces narrower than 14 um
-     - removed by tapcell
+     - removed
      - a piece that narrow gets no tap
    * - strip, base outline only
-     - x 3,657.46 to the core edge, full height, hard, rows cut off
-     - no cell and no tap in the ceded area
+     - x 3,657.46 to 20 um short of the core edge, full height, hard, rows cut off
+     - no logic in the ceded area
+   * - east port column, base outline only
+     - the last 20 um of the core, full height
+     - only the east ports' buffers
 
 Taps are placed every 14 um. In the base outline the rows end at the strip
-edge, so the strip holds only the depth pins and their wires. The east
-port buffers are placed at the strip's west edge, where the strip outline's
-pins will be.
+edge, apart from a 20 um column at the east core edge that holds the east
+ports' buffers beside their pins. A port net that crosses the strip would
+carry internal nodes in the extracted parasitics under a bus-bit name,
+which the timer cannot read back, so the wires across the strip run between
+the logic and those buffers instead.
 
 Pins
 ^^^^

@@ -63,8 +63,8 @@ foreach net $tap_nets {
 # Rules on the leaves stop repair_timing with ODB-0445, so none are applied.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $gated_nets [list $hclk_net]] { $net getName }] \
-  -buf_list sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -sink_clustering_size 25 \
-  -sink_clustering_max_diameter 60 -dont_use_dummy_load -apply_ndr none
+  -buf_list sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none
 
 # A tap is a clkbuf_16 beside the centre of its registers, so the root buffer
 # that the tree builder puts after it is only one more stage, and goes.

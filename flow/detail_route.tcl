@@ -15,8 +15,8 @@ route_detail
 # Rerouting can undo a repair, and each further round costs a detailed route.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set antenna_nets [check_antennas -report_file $report_dir/drt_antennas.rpt]
-for { set round 1 } { $antenna_nets > 0 && $round <= 2 } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
+  without_routing_rules { repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 }
   route_detail
   set antenna_nets [check_antennas -report_file $report_dir/drt_antennas.rpt]
 }

@@ -249,14 +249,18 @@ foreach inst [$block getInsts] {
     [expr { (([$box yMax] + $halo_dbu + $gcell_dbu - 1) / $gcell_dbu) * $gcell_dbu }]]
 }
 
-# In the base the strip to be ceded holds no logic and no taps.
+# In the base the strip to be ceded holds no logic and no taps, but for a
+# column of rows at the east edge that takes only the east ports' buffers.
+# The whole strip is blocked until those buffers are placed.
 if { $outline == "base" } {
   set core [$block getCoreArea]
   set site_dbu [expr { round($site_width * $dbu) }]
   set strip_x [expr { [$core xMin] + round($::env(STRIP_START) * $dbu) }]
   set strip_x [expr { $strip_x - ($strip_x - [$core xMin]) % $site_dbu }]
+  set column_x [expr { [$core xMax] - round($::env(PORT_COLUMN) * $dbu) }]
+  set column_x [expr { $column_x - ($column_x - [$core xMin]) % $site_dbu }]
   odb::dbBlockage_create $block $strip_x [$core yMin] [$core xMax] [$core yMax]
-  lappend keepouts [list $strip_x [$core yMin] [$core xMax] [$core yMax]]
+  lappend keepouts [list $strip_x [$core yMin] $column_x [$core yMax]]
 }
 cut_rows $keepouts
 

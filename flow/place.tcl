@@ -7,12 +7,30 @@ estimate_parasitics -placement
 # REPAIR
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
-# In the base the east pins lie beyond the strip's blockage, so their buffers
-# are put at its west edge, where the strip outline's pins will be.
+# In the base the east ports' buffers go to the column of rows beside their
+# pins, so that each port net stays short. A long net named after a bus bit
+# keeps its internal nodes in the SPEF, which the timer then cannot read
+# (STA-1652 on depth_data, route-3). The strip's blockage is narrowed to
+# leave that column free.
 if { $outline == "base" } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set strip_x [expr { [[$block getCoreArea] xMin] + round($::env(STRIP_START) * $dbu) }]
+  set core [$block getCoreArea]
+  set strip_x [expr { [$core xMin] + round($::env(STRIP_START) * $dbu) }]
+  set column_x [expr { [$core xMax] - round($::env(PORT_COLUMN) * $dbu) }]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMax] == [$core xMax] && [$box xMin] <= $strip_x } {
+      set strip_box [list [$box xMin] [$box yMin] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  if { ![info exists strip_box] } {
+    fail "no blockage over the strip"
+  }
+  lassign $strip_box x0 y0 y1
+  set column_x [expr { $column_x - ($column_x - [$core xMin]) % [[[lindex [$block getRows] 0] getSite] getWidth] }]
+  odb::dbBlockage_create $block $x0 $y0 $column_x $y1
   foreach bterm [$block getBTerms] {
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     if { [$bterm getSigType] != "SIGNAL" || !$found || $pin_x < $strip_x } {
@@ -20,8 +38,7 @@ if { $outline == "base" } {
     }
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      set x [expr { $strip_x - [[$inst getMaster] getWidth] - 2 * $dbu }]
-      $inst setLocation $x $pin_y
+      $inst setLocation [expr { $column_x + 2 * $dbu }] $pin_y
       $inst setPlacementStatus PLACED
     }
   }

@@ -10,6 +10,10 @@ SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 
 # SYNTHESIS
 CLOCK_PERIOD_PS = 12250
+# ABC maps for the period less clock-to-output, setup, uncertainty and OCV,
+# which it does not see: at the full period the CORDIC step missed by 0.43 ns
+# after global route (route-3), and by 0.23 ns with this target.
+ABC_DELAY_PS = 9500
 
 # FLOORPLAN
 CORE_HEIGHT = 1672
@@ -17,6 +21,7 @@ CORE_WIDTH_base = 4180
 CORE_WIDTH_strip = 3657.5
 CORE_MARGIN = 10
 STRIP_START = 3657.5
+PORT_COLUMN = 20
 MACRO_HALO = 2
 MIN_ROW_WIDTH = 14
 TAP_DISTANCE = 14
@@ -37,4 +42,6 @@ CLOCK_TRUNK_LIMIT = 2.0
 CLOCK_LEAF_LIMIT = 1.3
 CLOCK_INSERTION_LIMIT = 3.8
 CLOCK_SKEW_LIMIT = 0.7
+CTS_CLUSTER_SIZE = 25
+CTS_CLUSTER_DIAMETER = 60
 HOLD_MARGIN = 0.1

@@ -47,7 +47,7 @@ puts $constraints "set_load 5"
 close $constraints
 # ABC's own script against the clock period: the delay-first script doubled the
 # cell count for slack the placed design did not need.
-abc -liberty $lib_slow {*}$dont_use_args -constr $out_dir/abc.constr -D $::env(CLOCK_PERIOD_PS)
+abc -liberty $lib_slow {*}$dont_use_args -constr $out_dir/abc.constr -D $::env(ABC_DELAY_PS)
 
 # CLEANUP
 splitnets
