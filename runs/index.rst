@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something, newest last. Timing is at ss_100C_1v60 in
 func with the flow's SDC (5 % OCV, 0.4 ns setup uncertainty, 10 % on the SRAMs)
-and ideal clocks, from the placement report. Standard-cell area counts taps,
-scan and repair cells, as the specification's utilization does. Nothing has
-been routed yet, so overflow and DRC counts are not available.
+and ideal clocks, from the placement report, until the tree is built; from
+then on clocks are propagated. Standard-cell area counts taps, scan, tree,
+repair and antenna cells, as the specification's utilization does. For
+route-3 on, the figures come from the sign-off run on extracted parasitics
+(worst over modes and corners).
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,17 @@ been routed yet, so overflow and DRC counts are not available.
      - not recorded
      - 42 %
 
+   * - route-3
+     - K 3, ABC at the period, rows cut to whole gcells around the macros
+     - GDS and a whole sign-off run
+     - -0.211 (sign-off)
+     - -1.059
+     - -0.633 (removal, shift)
+     - 0 (global route)
+     - 0 router markers, DRC and LVS pass, 1 antenna net
+     - 496,500 (cells 436,680, taps 59,800)
+     - 42.38 %
+
 Records:
 
 - ``trial_synthesis.rst``: the first synthesis, the mapping and K.
@@ -108,6 +121,7 @@ Records:
 - ``bench_integration.rst``: the first runs of the testbench on the RTL.
 - ``mutants.rst``: mutant rounds and survivors.
 - ``clock_tree.rst``: the trunk, the leaf trees and the clock report (cts-1, cts-2).
-- ``route_attempt.rst``: the first routing attempt, which did not converge (route-1).
+- ``route_attempt.rst``: the first routing attempt, which did not converge (route-1), and route-2.
+- ``route_base.rst``: the first complete layout and sign-off run (route-3), and the fixes after it.
 
 The layout picture of place-4 is ``base_place.png``.
