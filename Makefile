@@ -194,12 +194,16 @@ GDS_RUN = klayout -b -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/sky130hd.ly
   -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd out_file=$(RESULTS_DIR)/6_final.gds -rd top=$(DESIGN)
 
 # Timing repair on extracted parasitics, as an ECO on the routed database.
+# Not yet part of the chain to the GDS: its detailed route stops with
+# DRT-1231 (runs/route_base.rst).
 eco: route
-	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/common.tcl,\
-	  $(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/common.tcl,\
+	  $(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
+	  EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb EXTRACT_SPEF=$(RESULTS_DIR)/5_route.spef $(OPENROAD) flow/extract.tcl && \
+	  $(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,$(RESULTS_DIR)/5_2_eco.odb flow/final.tcl flow/common.tcl,\
+final: route
+	$(call stage,final,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/common.tcl,\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS),$(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(RESULTS_DIR)/6_final.def flow/gds.py,$(RESULTS_DIR)/6_final.gds,$(GDS_VARS),$(GDS_RUN))
 

@@ -83,6 +83,18 @@ def main():
         failures += not ok
         verdict = f", limit {args.aspect:g} +- {args.aspect_tolerance:g}: {'PASS' if ok else 'FAIL'}"
     print(f"aspect       {aspect:.4f}{verdict}")
+    # SIZING
+    # The outline that the measured area gives at the target utilization and
+    # aspect, and the strip outline of the same height and 7/8 of the width.
+    if args.utilization is not None and args.aspect is not None:
+        sized_area = used / (args.utilization / 100.0)
+        sized_height = (sized_area / args.aspect) ** 0.5
+        sized_width = args.aspect * sized_height
+        strip_width = 7.0 / 8.0 * sized_width
+        print(f"sized        {sized_width:.1f} x {sized_height:.1f} um core at {args.utilization:g} % and "
+              f"{args.aspect:g}:1, from {used / 1e6:.4f} mm2 of cells, taps and macros")
+        print(f"strip        {strip_width:.1f} x {sized_height:.1f} um core, "
+              f"{100.0 * used / (strip_width * sized_height):.2f} %")
     print(f"outline_report: {failures} failed" if failures else "outline_report: all passed")
     return 1 if failures else 0
 
