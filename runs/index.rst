@@ -113,6 +113,16 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers, DRC and LVS pass, 1 antenna net
      - 496,500 (cells 436,680, taps 59,800)
      - 42.38 %
+   * - route-4
+     - K 3, ABC at 9.5 ns, east port column, removal timed in the flow
+     - GDS and a whole sign-off run
+     - -0.256 (sign-off)
+     - -0.654
+     - met
+     - 0 (global route)
+     - 0 router markers, LVS pass, 1 antenna net
+     - 492,400 (cells 432,200, taps 60,200)
+     - 42.32 %
 
 Records:
 
@@ -122,6 +132,7 @@ Records:
 - ``mutants.rst``: mutant rounds and survivors.
 - ``clock_tree.rst``: the trunk, the leaf trees and the clock report (cts-1, cts-2).
 - ``route_attempt.rst``: the first routing attempt, which did not converge (route-1), and route-2.
-- ``route_base.rst``: the first complete layout and sign-off run (route-3), and the fixes after it.
+- ``route_base.rst``: the first complete layouts and sign-off runs (route-3, route-4), the fixes between them and the ECO trials.
 
-The layout picture of place-4 is ``base_place.png``.
+The placement density of route-4 is ``base_place.png`` and its routed signal
+wires are ``base_route.png``.
