@@ -287,3 +287,36 @@ outline report gives 42.32 % and an aspect of 2.4988.
 Every remaining miss is listed in ``signoff/pending``. The next steps are an
 ECO that routes, so that slew, capacitance and the AHB paths are repaired on
 extracted parasitics, and clustering of the gated trees of ``u_vote.u_score``.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clone of commit 337c368, with an empty ``build/``, ran ``make signoff
+NUM_THREADS=8`` in 105.6 minutes (synthesis 23 s, global placement 505 s,
+detailed route 3,115 s beside other runs, the sign-off run about 45 minutes
+with DRC in 1,852 s). Global route gave the same slack as route-4 (-0.224 ns,
+TNS -0.955 ns), and the sign-off run ended::
+
+    SIGNOFF OPEN dpu (not signed off): 26 passed; open: antenna, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed (16 of 16 figures within 2 % of ``runs/signoff.csv``). Of
+the own checks, power sources, scan shift, the four-state check and the
+outline report passed, and the clock report gave route-4's figures (pix_clk
+insertion 3.841 ns at ss). The script counted that listed miss as failed and
+exited with status 2, because make reports a failed recipe as 2 whatever the
+check's own status. ``scripts/signoff.sh`` now tells a check that could not
+run from one that found a miss by its log; on this run's clock-report log it
+gives "open", and on a log with "could not run" it gives "failed".
+
+ECO with a full reroute (exp_eco)
+---------------------------------
+
+Since the incremental detailed route stops with DRT-1231, a copy of the ECO
+destroys every signal wire after the repair and legalisation, and runs
+pin access, a full global route and a detailed route. On route-3's routed
+database (6 threads) the first detailed pass went from 33,771 markers to 0 in
+12 iterations; antenna rounds were still running when this record was
+written, and the result has not been timed by sign-off. An incremental
+global route over all nets instead was stopped after 25 minutes without
+ending.

@@ -31,6 +31,15 @@ step() {
   "$@" > "$log" 2>&1
   local status=$?
   tail -n 12 "$log"
+  # make reports any failed recipe as status 2, so a check that could not
+  # run is told from one that found a miss by its log.
+  if [ $status -ne 0 ]; then
+    if grep -q "could not run\|No rule to make target\|Error [02-9]" "$log"; then
+      status=2
+    else
+      status=1
+    fi
+  fi
   judge "$key" $status
 }
 

@@ -67,17 +67,19 @@ modes, and the base outline taken to the GDS: scan replacement and stitching
 both corners after the tree and after global route, global route without
 overflow, detailed route without markers, fill, the final database, netlist
 and GDS. `make signoff` builds all of it from the committed files and runs
-`signoff run signoff/dpu.toml` with the own checks. In route-4's run the
+`signoff run signoff/dpu.toml` with the own checks; from a clean checkout it
+took 105.6 minutes and ended SIGNOFF OPEN (`runs/route_base.rst`). In route-4's run the
 lock, function, logic, crossings, placement, macros, grid, routing, power,
-IR drop, DRC, LVS and most timing checks pass: 25 checks pass, 4 are open
-and 5 do not apply.
+IR drop, DRC, LVS and most timing checks pass: 25 checks pass (26 with the
+record in the clean run), 4 are open and 5 do not apply.
 
 Open, each with its figure in `signoff/pending`: setup on AHB input paths,
 slew and capacitance misses that the flow's estimated parasitics do not see,
 clock-pin slew in the gated trees of `u_vote.u_score`, one antenna net, and
 pix_clk insertion delay 41 ps over its limit at ss. The ECO stage that is
 meant to fix the first two on extracted parasitics (`make eco`) does not
-route yet (DRT-1231, `runs/route_base.rst`). The strip outline and the
+route yet (DRT-1231); a variant that reroutes every net after the repair
+reached 0 markers in a trial (`runs/route_base.rst`). The strip outline and the
 hand-off views are not started.
 
 Known weaknesses:
@@ -85,9 +87,10 @@ Known weaknesses:
 - Three mutants survive the bench (`runs/mutants.rst`); mutant 5 is shown
   unreachable by a probe and a one-off proof, 28 and 101 are not proved
   harmless.
-- Most leaf trees miss the plan's 1.3 ns tap-to-leaf budget, and the placed
-  trunk misses its 2.0 ns budget at 4 taps; insertion delay and skew are
-  judged as a whole by the clock report.
+- In cts-2, 13 of 22 leaf trees missed the plan's 1.3 ns tap-to-leaf budget
+  (not measured since), and in route-4 the placed trunk missed its 2.0 ns
+  budget at 4 taps; insertion delay and skew are judged as a whole by the
+  clock report.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The 20 um column of port buffers at the east edge of the base lies in the
