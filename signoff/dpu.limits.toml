@@ -77,3 +77,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 544.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7200000.0
