@@ -41,7 +41,7 @@ LAYOUT_VARS = DESIGN OUTLINE SDC RESULTS_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CE
   LIB_SLOW LIB_FAST SRAM_LEFS SRAM_LIBS DONT_USE_CELLS
 FLOORPLAN_VARS = $(LAYOUT_VARS) NETLIST PIN_FILE CORE_WIDTH CORE_HEIGHT CORE_MARGIN STRIP_START PORT_COLUMN \
   MACRO_HALO MIN_ROW_WIDTH TAP_DISTANCE
-PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS_pix_clk SCAN_CHAINS_hclk
+PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY AHB_BOX_WIDTH AHB_BOX_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS_pix_clk SCAN_CHAINS_hclk
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PLACE_VARS) NUM_THREADS SYNTH_DIR PIN_FILE)
 
 # The SDC may source its neighbours, so all of them count as inputs.
@@ -75,7 +75,9 @@ synth:
 	@grep -E ' cells$$|__(s?df|sdlclkp)' $(SYNTH_DIR)/$(DESIGN).stat.txt
 
 # KIT COPIES
-# Antenna gate area on every SRAM input, and no 0.04 ns pin slew limit.
+# Antenna gate area on every SRAM input. The 0.04 ns slew limit of the address
+# and mask pins, which no cell meets at the slow corner, becomes the macros'
+# default of 0.5 ns, which every other input has.
 kit: $(SRAM_LEFS) $(SRAM_LIBS)
 
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
@@ -84,7 +86,7 @@ $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 $(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(KIT_DIR)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # LAYOUT
 ifeq ($(OUTLINE),strip)
@@ -94,34 +96,34 @@ floorplan: kit $(NETLIST)
 else
 floorplan: kit synth
 endif
-	$(call stage,floorplan,$(NETLIST) $(PIN_FILE) $(SDC_FILES) flow/floorplan.tcl flow/common.tcl flow/scan_replace.tcl,\
+	$(call stage,floorplan,$(NETLIST) $(PIN_FILE) $(SDC_FILES) $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/common.tcl flow/layer_rc.tcl flow/scan_replace.tcl,\
 	  $(RESULTS_DIR)/1_floorplan.odb,$(FLOORPLAN_VARS),$(OPENROAD) flow/floorplan.tcl)
 
 gpl: floorplan
-	$(call stage,global_place,$(RESULTS_DIR)/1_floorplan.odb $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl,\
+	$(call stage,global_place,$(RESULTS_DIR)/1_floorplan.odb $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/3_1_gpl.odb $(RESULTS_DIR)/$(DESIGN).scan.v,$(PLACE_VARS),$(OPENROAD) flow/global_place.tcl)
 
 place: gpl
-	$(call stage,place,$(RESULTS_DIR)/3_1_gpl.odb $(SDC_FILES) flow/place.tcl flow/common.tcl,\
+	$(call stage,place,$(RESULTS_DIR)/3_1_gpl.odb $(SDC_FILES) flow/place.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/3_place.odb,$(PLACE_VARS) STRIP_START PORT_COLUMN,$(OPENROAD) flow/place.tcl)
 
 # CLOCK TREE
 # The trunk and the tree are built from the placed database into a folder of their own.
 CTS_DIR = $(RESULTS_DIR)
 PLACE_ODB = $(RESULTS_DIR)/3_place.odb
-CLOCK_VARS = $(PLACE_VARS) CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_TRUNK_LIMIT \
+CLOCK_VARS = $(PLACE_VARS) CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_GATE_SINKS CLOCK_GATE_SPAN CLOCK_TRUNK_LIMIT \
   CLOCK_LEAF_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 CTS_RUN = PLACE_ODB=$(PLACE_ODB) RESULTS_DIR=$(CTS_DIR) REPORT_DIR=$(CTS_DIR)/reports $(OPENROAD)
-export CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_TRUNK_LIMIT CLOCK_LEAF_LIMIT \
+export CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TAP_SINKS CLOCK_TAP_SPAN CLOCK_GATE_SINKS CLOCK_GATE_SPAN CLOCK_TRUNK_LIMIT CLOCK_LEAF_LIMIT \
   CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 .PHONY: trunk cts clock-report
 
 trunk: place
-	$(call stage,trunk,$(PLACE_ODB) $(SDC_FILES) flow/clock_trunk.tcl flow/common.tcl,\
+	$(call stage,trunk,$(PLACE_ODB) $(SDC_FILES) flow/clock_trunk.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(CTS_DIR)/4_1_trunk.odb,$(CLOCK_VARS),$(CTS_RUN) flow/clock_trunk.tcl,$(CTS_DIR)/logs)
 
 cts: trunk
-	$(call stage,cts,$(CTS_DIR)/4_1_trunk.odb $(SDC_FILES) flow/cts.tcl flow/common.tcl,\
+	$(call stage,cts,$(CTS_DIR)/4_1_trunk.odb $(SDC_FILES) flow/cts.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(CTS_DIR)/4_cts.odb,$(CLOCK_VARS),$(CTS_RUN) flow/cts.tcl,$(CTS_DIR)/logs)
 
 # One session for each corner, since the SRAMs' typical view would otherwise
@@ -179,9 +181,9 @@ export CTS_ODB
 .PHONY: route eco final
 
 route: $(if $(filter command line,$(origin CTS_ODB)),,cts)
-	$(call stage,global_route,$(CTS_ODB) $(SDC_FILES) flow/global_route.tcl flow/common.tcl,\
+	$(call stage,global_route,$(CTS_ODB) $(SDC_FILES) flow/global_route.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/5_1_grt.odb,$(ROUTE_VARS),$(OPENROAD) flow/global_route.tcl)
-	$(call stage,detail_route,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILES) flow/detail_route.tcl flow/common.tcl,\
+	$(call stage,detail_route,$(RESULTS_DIR)/5_1_grt.odb $(SDC_FILES) flow/detail_route.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def,$(ROUTE_VARS),$(OPENROAD) flow/detail_route.tcl)
 
 # FINAL
@@ -193,17 +195,26 @@ GDS_RUN = klayout -b -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/sky130hd.ly
   -rd def_file=$(RESULTS_DIR)/6_final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
   -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd out_file=$(RESULTS_DIR)/6_final.gds -rd top=$(DESIGN)
 
-# Timing repair on extracted parasitics, as an ECO on the routed database.
-# Not yet part of the chain to the GDS: its detailed route stops with
-# DRT-1231 (runs/route_base.rst).
-eco: route
-	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/common.tcl,\
-	  $(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
-	  EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb EXTRACT_SPEF=$(RESULTS_DIR)/5_route.spef $(OPENROAD) flow/extract.tcl && \
-	  $(OPENROAD) flow/eco.tcl)
+# ECO
+# Timing and electrical repair on sign-off's own extraction of the routed
+# database, then an incremental route of what the repair touched.
+SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(filter strip,$(OUTLINE)),_strip).toml
+ECO_SPEF_DIR = $(RESULTS_DIR)/eco_parasitics/parasitics
+export ECO_SPEF_DIR
 
-final: route
-	$(call stage,final,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/common.tcl,\
+eco: route
+	$(call stage,eco_parasitics,$(RESULTS_DIR)/5_route.odb $(SIGNOFF_CONFIG),$(ECO_SPEF_DIR)/ss_100C_1v60.spef,OUTLINE,\
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_route -j 3 --out $(RESULTS_DIR)/eco_parasitics \
+	  && ls $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef)
+	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef \
+	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
+	  $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
+	  for attempt in 1 2 3 4 5 6; do \
+	    ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || break; echo "eco: routing again, attempt $$attempt"; done; [ $$status -eq 0 ])
+
+final: eco
+	$(call stage,final,$(RESULTS_DIR)/5_2_eco.odb flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS),$(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(RESULTS_DIR)/6_final.def flow/gds.py,$(RESULTS_DIR)/6_final.gds,$(GDS_VARS),$(GDS_RUN))
 
@@ -234,8 +245,10 @@ signoff:
 	bash scripts/signoff.sh
 
 power-sources: floorplan
-	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(RESULTS_DIR)/1_floorplan.odb signoff/$(DESIGN).toml
+	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(RESULTS_DIR)/1_floorplan.odb $(SIGNOFF_CONFIG)
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+include flow/views.mk

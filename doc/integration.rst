@@ -90,9 +90,13 @@ driving each input and a load of 20 fF on each output.
      - pix_clk
      - 5.5 ns in
      - 20 ns
-   * - AHB inputs, ``hresetn``
+   * - AHB inputs
      - hclk
      - 9 ns in
+     - 20 ns
+   * - ``hresetn``
+     - hclk
+     - 6 ns in
      - 20 ns
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``, ``irq``
      - hclk
@@ -106,6 +110,14 @@ driving each input and a load of 20 fF on each output.
      - chains 0 to 5 on pix_clk, 6 and 7 on hclk
      - 40 % of the period
      - 20 ns
+
+``hresetn`` must be released by the reset controller within 6 ns of the
+hclk edge at the block's pin, 3 ns earlier than the other AHB inputs. The
+release is timed as recovery at the hclk registers, and the same signal also
+enters pix_clk through a two-flop synchronizer whose first stage is bounded
+to 12 ns from the hclk edge. That bound counts from the input delay, so with
+9 ns outside only 3 ns would be left for the wire across the block, where
+6 ns leaves 6 ns.
 
 The pixel link never stalls. ``pixel_ready`` is high whenever the pix_clk
 side is out of reset, so the readout must not rely on backpressure. The depth
@@ -152,7 +164,7 @@ layer, its first and last position on the core and its ports in order.
      - Ports
    * - north
      - met2
-     - x 100 to 3,560
+     - x 200 to 1,220
      - pixel input, 103 pins
    * - east
      - met3

@@ -732,10 +732,10 @@ Pin shapes are twice the layer's minimum width and 2 um long.
      - Pitch
    * - north
      - met2
-     - x 100 to 3,560
+     - x 200 to 1,220
      - pixel input, markers first, then ``pixel_data[0]`` to ``[95]``
      - 103
-     - 33.9 um
+     - 10 um
    * - east
      - met3
      - y 456.7 to 623.3
@@ -761,14 +761,18 @@ Pin shapes are twice the layer's minimum width and 2 um long.
      - 18
      - 30 um
 
-- The pixel pins end at x 3,560 and the south and west pins are far from the
+- The pixel pins lie over the logic that takes them, the ingest, the tap
+  correction and the spot window in the west part of the north band. Spread
+  over x 100 to 3,560, as first planned, up to 96 pixel nets crossed 3.4 mm of
+  the north edge, and one of them broke the antenna rule (route-4). At a
+  10 um pitch each pin has 21 met2 tracks, so the readout's wires and the
+  router have room.
+- The pixel pins end at x 1,220 and the south and west pins are far from the
   strip, so the north, south and west pins keep their coordinates in the strip
   outline.
 - The depth pins are centred on the spine (centre at y 544.2) and keep their
   order and spacing on the strip outline's east edge.
-- The pixel input registers sit beside the spot window, not at the pins. The
-  widest run, from ``pixel_data[95]`` at x 3,560 to the west half of the
-  north band, is about 3 mm.
+- The pixel input registers sit beside the spot window, below the pins.
 
 Clock tree
 ----------

@@ -108,13 +108,17 @@ foreach iterm [$clock_net getITerms] {
 
 # A region with more registers than a tap should serve, or wider than a
 # tap should span, is cut in two at the median across its longer side.
-proc split_region { name sinks } {
+proc split_region { name sinks { limit "" } { span "" } } {
   global tap_sinks tap_span
+  if { $limit == "" } {
+    set limit $tap_sinks
+    set span $tap_span
+  }
   set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
   set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
   set width [expr { [lindex $xs end] - [lindex $xs 0] }]
   set height [expr { [lindex $ys end] - [lindex $ys 0] }]
-  if { [llength $sinks] <= $tap_sinks && max($width, $height) <= $tap_span || [llength $sinks] < 2 } {
+  if { [llength $sinks] <= $limit && max($width, $height) <= $span || [llength $sinks] < 2 } {
     return [list $name $sinks]
   }
   set middle [expr { [llength $sinks] / 2 }]
@@ -136,8 +140,64 @@ proc split_region { name sinks } {
       lappend high $sink
     }
   }
-  return [concat [split_region ${name}_[lindex $halves 0] $low] [split_region ${name}_[lindex $halves 1] $high]]
+  return [concat [split_region ${name}_[lindex $halves 0] $low $limit $span] \
+    [split_region ${name}_[lindex $halves 1] $high $limit $span]]
 }
+
+# CLOCK GATES
+# A gate whose registers are more or wider spread than a gate should serve is
+# cloned, one clone for each part, beside its registers. One gate across the
+# spine gave a tree of 2.2 ns at placement and 328 ps of clock slew at tt
+# (route-4).
+set gate_limit $::env(CLOCK_GATE_SINKS)
+set gate_span [expr { round($::env(CLOCK_GATE_SPAN) * $dbu) }]
+set split_gates {}
+set clones 0
+foreach gate $gates {
+  set inst [[lindex $gate 0] getInst]
+  set output_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach { part_name part } [split_region gate $sinks $gate_limit $gate_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    lassign [free_point [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }]] x y
+    if { $index == 0 } {
+      set clone $inst
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set clone_net [odb::dbNet_create $block [$inst getName]_clone${index}_out]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $clone_net
+      }
+      incr clones
+    }
+    $clone setLocation [expr { $x - [[$clone getMaster] getWidth] / 2 }] $y
+    $clone setPlacementStatus PLACED
+    lappend split_gates [list [$clone findITerm CLK] $x $y]
+    incr index
+  }
+}
+set gates $split_gates
+puts "clock gates: $clones clones"
 
 set region_sinks [dict create]
 foreach region {west north spine} {

@@ -1,3 +1,4 @@
+set flow_dir [file dirname [info script]]
 set design $::env(DESIGN)
 set outline $::env(OUTLINE)
 set results_dir $::env(RESULTS_DIR)
@@ -25,7 +26,7 @@ proc read_physical_libraries {} {
 
 proc load_constraints {} {
   read_sdc $::env(SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::flow_dir/layer_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 
   # OCV, plus 10% on the SRAMs for their missing slow and fast views

@@ -328,6 +328,8 @@ load_constraints
 estimate_parasitics -placement
 report_timing_summary $report_dir/4_cts_before_repair.rpt
 
+# The enables of cloned clock gates reach several places now.
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -8,12 +8,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # PARASITICS
-# Extracted from the routed wires with the platform's nominal rules, at both
-# corners. Sign-off extracts the slow corner with maximum RC, which read
-# route-3 0.16 ns worse in setup and found 493 slew misses where these rules
-# found 59, so the repair below keeps margins for the difference.
-read_spef $results_dir/5_route.spef
+# Sign-off's own extraction of this database, slow corner with maximum RC
+# and fast corner with minimum RC.
+set spef_dir $::env(ECO_SPEF_DIR)
+read_spef -corner slow $spef_dir/ss_100C_1v60.spef
+read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+proc report_electrical { file } {
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+}
 report_timing_summary $report_dir/5_2_eco_before.rpt
+report_electrical $report_dir/5_2_eco_before_electrical.rpt
 
 # SNAPSHOT
 # Each cell's master and place, and each net's pins, so that only what the
@@ -43,7 +49,8 @@ set cells_before [cell_state]
 set nets_before [net_state]
 
 # REPAIR
-# Slew and capacitance first, then setup and hold.
+# The margins cover the rerouted nets only, since every other net keeps the
+# parasitics sign-off extracted.
 set saved_rules {}
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
@@ -52,8 +59,8 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -78,7 +85,7 @@ check_placement -verbose
 # ROUTING OF TOUCHED NETS
 # Nets of new, resized and moved cells and of their neighbours in the row are
 # routed again: a kept cell beside a new one can lose its pin access to the
-# old wires, and the router then stops (DRT-1231).
+# old wires.
 proc add_nets { touched inst } {
   upvar 1 $touched nets
   foreach iterm [$inst getITerms] {
@@ -100,10 +107,12 @@ foreach inst [$block getInsts] {
 set cells_after [cell_state]
 set touched [dict create]
 set margin [expr { 3 * [$block getDbUnitsPerMicron] }]
+set changed_cells 0
 dict for { name state } $cells_after {
   if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
     continue
   }
+  incr changed_cells
   set inst [$block findInst $name]
   add_nets touched $inst
   set box [$inst getBBox]
@@ -133,59 +142,17 @@ proc destroy_wires { names } {
   }
 }
 destroy_wires [dict keys $touched]
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 foreach entry $saved_rules {
   lassign $entry net rule
   $net setNonDefaultRule $rule
 }
 
-# A pin that still has no access point gets its instance's nets routed again,
-# up to five times.
-proc route_detail {} {
-  detailed_route -output_drc $::report_dir/5_2_eco_drc.rpt -verbose 1
-}
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { route_detail } message] } {
-    break
-  }
-  if { $attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] } {
-    fail "detailed routing stopped: $message"
-  }
-  set inst [$block findInst [string map {\\ ""} $inst_name]]
-  if { $inst == "NULL" } {
-    fail "detailed routing stopped on $inst_name, which is not in the database"
-  }
-  set names [dict create]
-  add_nets names $inst
-  puts "eco: no access to $inst_name/$pin_name, routing [dict size $names] nets again"
-  without_routing_rules {
-    global_route -start_incremental
-    destroy_wires [dict keys $names]
-    global_route -end_incremental
-  }
-}
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
-  without_routing_rules { repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 }
-  route_detail
-  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-}
-
-# CHECKS
-# Nets the ECO touched carry estimated parasitics from here on.
-global_connect
-check_supplies
-report_timing_summary $report_dir/5_2_eco.rpt
-set markers [detailed_route_num_drvs]
-puts "eco: $markers router markers, $antenna_nets antenna nets"
-write_db $results_dir/5_2_eco.odb
-if { ![design_is_routed] } {
-  fail "some nets are not routed after the ECO"
-}
-if { $markers > 0 } {
-  puts "FLOW-WARNING: $markers router markers, see $report_dir/5_2_eco_drc.rpt"
-}
-if { $antenna_nets > 0 } {
-  puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/eco_antennas.rpt"
-}
+# Routing goes on in sessions of its own (flow/eco_route.tcl), since a
+# detailed route that stops with DRT-1231 leaves the router's state behind,
+# and a second one in the same session did not converge (4,929 markers
+# after 47 iterations in a trial on route-4).
+report_timing_summary $report_dir/5_2_eco_repair.rpt
+report_electrical $report_dir/5_2_eco_repair_electrical.rpt
+write_db $results_dir/5_2_eco_grt.odb

@@ -44,6 +44,60 @@ if { $outline == "base" } {
   }
 }
 
+# SRAM PINS
+# Every used macro signal pin gets a buffer of its own just outside the macro,
+# so that the pin sees one short wire: the outputs drive at most 27.56 fF, and
+# the inputs are held to 0.5 ns. The short nets are kept from later repair, which
+# would otherwise move the buffers away or take them out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+proc is_tied { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]] \
+      || [is_tied $net] } {
+      continue
+    }
+    if { [$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set edges [list [expr { $y - [$box yMin] }] south [expr { [$box yMax] - $y }] north \
+      [expr { $x - [$box xMin] }] west [expr { [$box xMax] - $x }] east]
+    switch [lindex [lsort -stride 2 -integer -index 0 $edges] 1] {
+      south { set y [expr { [$box yMin] - 4 * $dbu }] }
+      north { set y [expr { [$box yMax] + 4 * $dbu }] }
+      west { set x [expr { [$box xMin] - 4 * $dbu }] }
+      east { set x [expr { [$box xMax] + 4 * $dbu }] }
+    }
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    set name sram_pin_[incr pin_buffers]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name $name -net_name ${name}_net
+    } else {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin -location $location \
+        -buffer_name $name -net_name ${name}_net
+    }
+    [$iterm getNet] setDoNotTouch 1
+  }
+}
+puts "sram pins: $pin_buffers buffers"
+
 repair_design
 repair_timing -setup -repair_tns 100
 

@@ -48,10 +48,9 @@ hand-mutated copy of the RTL:
 Survivors, listed as weaknesses of the bench:
 
 - 28 (``u_spot_window.row_start`` never reset) and 101
-  (``u_psum_ctrl.w0_valid_q`` never reset): both are reloaded on every clock
-  edge during reset from signals that reset holds, and the reset
-  synchronizer gives at least two edges, so we see no input that shows them.
-  Not proved.
+  (``u_psum_ctrl.w0_valid_q`` never reset) still count as survivors, but we
+  proved both equivalent at the outputs in func mode (see below). No test can
+  kill them.
 - 5 (``u_psum_ctrl.queue_count_q[1]`` stuck at 0): the segment queue never
   holds even one entry, whatever the input. The spot window sends a segment
   only on the second pair of a window, and that pair never starts another
@@ -62,3 +61,83 @@ Survivors, listed as weaknesses of the bench:
   ``queue_count_q`` at 0, and it fails as soon as an extra free segment input
   is ORed in. A probe in all ten runs saw no back-to-back segments. No test
   can reach it. The queue could be removed from the RTL.
+
+Reset mutants 28 and 101
+------------------------
+
+In its mutated netlist the sign-off ORs the register's asynchronous reset with
+the mutant select, so the mutant register loads its D input on every pix_clk
+edge, in reset or not. Both D inputs (``start_s1_q`` and ``w0_next``) are held
+at 0 by the reset, and the reset synchronizer keeps the pix_clk reset asserted
+for two edges after ``pix_rst_n`` rises. Between an assertion and the next
+edge the mutant register keeps its old value, but everything that reads it is
+in reset too.
+
+The proof in ``tests/formal/`` places the spot window and the partial-sum
+control, connected as in the top, beside a copy that contains the mutated
+module. ``mutant_28.patch`` and ``mutant_101.patch`` move the register into a
+process without reset, which gives the same flop as the sign-off's mutant
+(same D, no reset). The copies share the reset synchronizer RTL with
+``test_mode`` at 0 and every input, ``psum_read_data`` included. ``pix_clk``
+and ``pix_rst_n`` are free, with ``pix_rst_n`` asserted at power-up.
+SymbiYosys models both as asynchronous signals (``multiclock on``), so a reset
+pulse between two edges is included, and so is a second reset at any time.
+Both copies power up alike except in the two registers.
+
+The claim is that the 108 output bits of the partial-sum control are equal in
+every step. The spot window drives nothing else. Its ``row_start`` port alone
+is not equivalent, because the mutant drives the old value until the first
+edge in reset. We also assert that every other register is equal, and that the
+two registers are equal while the synchronized reset is released. This makes
+the claim provable by k-induction. Covers show that the mutant register does
+differ at power-up and that the copies leave reset and report lost rows.
+
+``tests/formal/run.sh --out build/formal`` runs seven tasks one after the
+other in 37 s (smtbmc with yices, one thread each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Model
+     - Expected
+     - Result
+     - Time
+   * - ``m28``, ``m101``
+     - func mode, k-induction depth 6
+     - pass
+     - pass
+     - 14 s, 13 s
+   * - ``m28_reach``, ``m101_reach``
+     - func mode, covers
+     - reached
+     - lost rows reported at step 10
+     - 2 s, 3 s
+   * - ``m28_bypass``, ``m101_bypass``
+     - test mode, k-induction depth 6
+     - fail
+     - fail at step 1, ``reloaded_registers_equal``
+     - 1 s, 1 s
+   * - ``m101_bypass_reach``
+     - test mode, covers
+     - reached
+     - ``psum_write_enable`` differs at step 4
+     - 3 s
+
+The bad case (``tests/cases/formal_reset_bypass/``) is the same miter in test
+mode, where ``pix_rst_n`` reaches the flops without the synchronizer and can
+rise with no clock edge. Both proofs fail there. For 101 the outputs differ
+two edges after the release. For 28 we found no output difference in test mode
+within 14 steps (that cover run was stopped after 28 minutes). As we read the
+RTL, the extra row that the mutant opens gets no segment and no row end before
+the next row start or subframe end makes the copies agree again.
+
+A variant in which ``w0_valid_q`` keeps its value through reset instead of
+being reloaded (the reset branch dropped only) fails the func-mode proof at
+step 4, where the synchronized reset is released. That one-off run is not
+kept.
+
+The proof does not cover test mode. The sign-off's own proof works on the
+whole block from a start of zeros with ``test_mode`` free, and it decided
+neither mutant, so the counts above are unchanged. The bench and the RTL were
+not changed.

@@ -28,12 +28,14 @@ step() {
 step function signoff run signoff/dpu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
+step formal bash tests/formal/run.sh --out build/ci/formal
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step gpl make gpl NUM_THREADS=8
 step early make early EARLY_ODB=build/flow/base/3_1_gpl.odb
 step floorplan make check-floorplan CHECK_ODB=build/flow/base/3_1_gpl.odb
 step floorplan_bad make check-floorplan-bad
+step pins_bad make pin-compare-bad
 
 if [ $failed -gt 0 ]; then
   echo "failed:$failures"

@@ -46,8 +46,8 @@ step() {
 # LAYOUT
 # A dirty layout is still judged, so the flow stops only where it cannot
 # write the final database and GDS.
-if ! make final NUM_THREADS=$threads; then
-  echo "signoff: the flow did not reach the GDS"
+if ! make final views NUM_THREADS=$threads; then
+  echo "signoff: the flow did not reach the GDS and the views"
   exit 1
 fi
 

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(ECO_ROUTE_ODB)
+set ::clock_tree_built 1
+load_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock met3-$::env(MAX_ROUTING_LAYER)
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a cell that the ECO left
+# alone. The log names the pin: the wires of the cell's nets are taken out,
+# the database is written, and the stage starts a new session on it.
+proc route_detail {} {
+  global block
+  utl::teeStringBegin
+  set status [catch { detailed_route -output_drc $::report_dir/5_2_eco_drc.rpt -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { $status == 0 } {
+    return
+  }
+  if { ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+    fail "detailed routing stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    fail "detailed routing stopped on $inst_name, which is not in the database"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: $inst_name/$pin_name has no access point, $count nets of it taken up"
+  write_db $::env(ECO_ROUTE_ODB)
+  exit 3
+}
+route_detail
+
+# ANTENNAS
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
+  without_routing_rules { repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 }
+  route_detail
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+}
+
+# CHECKS
+# Nets the ECO touched carry estimated parasitics from here on.
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_timing_summary $report_dir/5_2_eco.rpt
+set markers [detailed_route_num_drvs]
+puts "eco: $markers router markers, $antenna_nets antenna nets"
+write_db $results_dir/5_2_eco.odb
+write_def $results_dir/5_2_eco.def
+if { ![design_is_routed] } {
+  fail "some nets are not routed after the ECO"
+}
+if { $markers > 0 } {
+  puts "FLOW-WARNING: $markers router markers, see $report_dir/5_2_eco_drc.rpt"
+}
+if { $antenna_nets > 0 } {
+  puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/eco_antennas.rpt"
+}
