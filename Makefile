@@ -211,7 +211,7 @@ eco: route
 	  $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
 	    ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
-	    [ $$status -eq 3 ] || break; echo "eco: routing again, attempt $$attempt"; done; [ $$status -eq 0 ])
+	    [ $$status -eq 3 ] || break; echo "eco: routing again in attempt $$attempt"; done; [ $$status -eq 0 ])
 
 final: eco
 	$(call stage,final,$(RESULTS_DIR)/5_2_eco.odb flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\

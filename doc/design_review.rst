@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed before design work by reviewers who took no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
-the plan against the requirements added DR-13 to DR-18. Each row gives the
-failing case, its severity, the fix now in the specification, and the bench
-run (``+test=NAME``) or flow step that covers it.
+the plan against the requirements added DR-13 to DR-18. A later reading of the
+pixel pin plan against the requirements and the floorplan added DR-19. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the bench run (``+test=NAME``) or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,17 @@ run (``+test=NAME``) or flow step that covers it.
      - serious
      - Amplitude 0 gives an empty record whatever the threshold.
      - ``table_short``
+   * - DR-19
+     - None found for the 103 pixel pins grouped at x 200 to 1,220. On the
+       0.46 um met2 tracks the pins land 9.66 to 10.12 um apart, so 20 free
+       tracks lie between pin shapes of 0.28 um. The span ends 2.4 mm short
+       of the strip and is on the other edge from the clock pins. A global
+       placement with these pins puts the input registers at x 287 to 969,
+       and the longest pin-to-register run is 0.31 mm (1.91 mm in route-4),
+       well inside the 6.9 ns window. Its global route has no overflow, and
+       the 23 nets from the pins over the partial-sum macro take about a
+       tenth of the horizontal tracks in the 103 um above it. The
+       requirements give the pixel ports the north side and no span.
+     - none
+     - none
+     - floorplan check in CI (pin span, order, strip keep-out), next route

@@ -763,10 +763,11 @@ Pin shapes are twice the layer's minimum width and 2 um long.
 
 - The pixel pins lie over the logic that takes them, the ingest, the tap
   correction and the spot window in the west part of the north band. Spread
-  over x 100 to 3,560, as first planned, up to 96 pixel nets crossed 3.4 mm of
-  the north edge, and one of them broke the antenna rule (route-4). At a
-  10 um pitch each pin has 21 met2 tracks, so the readout's wires and the
-  router have room.
+  over x 100 to 3,560, as first planned, the pins pulled the input registers
+  out to x 2,128, runs from pin to register reached 1.9 mm, and one of them
+  broke the antenna rule (route-4). At a 10 um pitch each pin has 21 met2
+  tracks, so the readout's wires and the router have room. The top level
+  brings the readout's outputs to this span.
 - The pixel pins end at x 1,220 and the south and west pins are far from the
   strip, so the north, south and west pins keep their coordinates in the strip
   outline.
@@ -797,7 +798,8 @@ Structure
 - A repeated trunk runs on met3 and met4 with double width and double
   spacing, north from the corner and east along the spine. The flow places
   it with a script, not with clock_tree_synthesis.
-- The trunk ends in one tap per region, as in the table below.
+- The trunk ends in taps. Each region of the table below is cut in two at
+  its median until a tap serves at most 250 registers within 700 um.
 - Leaf trees are built by clock_tree_synthesis on each tap net.
 - The macro clock pins hang on the register tree of their region, not on a
   separate macro tree. The partial-sum macro has both clock pins in use, the
@@ -847,7 +849,9 @@ hclk and clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
 ``hclk`` enters on the south edge at x 100. Its sinks are the AHB slave, its
-shadow and status registers and its two synchronizers, all in the southwest,
+shadow and status registers and its two synchronizers. The flow moves them,
+with the logic that feeds them, into a box of 570 x 430 um at the southwest
+corner of the core after global placement, beside the AHB pins,
 so a tree by clock_tree_synthesis from the pin is enough. It has no insertion
 target, and its port registers are held to the same 0.5 ns from the mean
 arrival at sign-off.
@@ -857,7 +861,11 @@ wrapper, with ``scan_en`` as its test enable. The gated groups are the shadow
 set and the status registers on hclk, and the front-end copy, back-end copy,
 snapshot, phasor port, CORDIC, lattice and scorer stages on pix_clk. Each gate
 heads a leaf tree below a tap, and its delay counts within the 1.3 ns
-leaf budget. After the tree is built, the constraints are read again with
+leaf budget. A gate whose registers number more than 150 or spread over more
+than 400 um is cloned before the trunk is built, one clone for each part,
+beside its registers, and each clone joins the trunk. A single lattice or
+scorer gate spanned the spine, which gave a tree of 2.2 ns and 328 ps of
+clock-pin slew at tt (route-4). After the tree is built, the constraints are read again with
 propagated clocks.
 
 Power grid

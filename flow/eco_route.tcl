@@ -53,10 +53,12 @@ for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
 }
 
 # CHECKS
-# Nets the ECO touched carry estimated parasitics from here on.
+# Timing on sign-off's parasitics of the routed database. Nets that the ECO
+# added have none, and rerouted ones keep their old figures.
 global_connect
 check_supplies
-estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 report_timing_summary $report_dir/5_2_eco.rpt
 set markers [detailed_route_num_drvs]
 puts "eco: $markers router markers, $antenna_nets antenna nets"

@@ -1,14 +1,14 @@
 #!/bin/bash
-# Builds the base outline from the committed files and signs it off.
+# Builds each outline from the committed files and signs it off.
 set -u
 cd "$(dirname "$0")/.."
 threads=${NUM_THREADS:-8}
-results=build/flow/base
+outlines=${OUTLINES:-base strip}
 pending=signoff/pending
-mkdir -p build/signoff_own
 passed=""
 open=""
 failed=""
+verdicts=""
 
 # A failed check of our own is open if signoff/pending lists its key.
 judge() {
@@ -27,6 +27,7 @@ step() {
   local key=$1
   shift
   local log=build/signoff_own/$key.log
+  mkdir -p "$(dirname "$log")"
   echo "== $key: $*"
   "$@" > "$log" 2>&1
   local status=$?
@@ -43,32 +44,46 @@ step() {
   judge "$key" $status
 }
 
-# LAYOUT
-# A dirty layout is still judged, so the flow stops only where it cannot
-# write the final database and GDS.
-if ! make final views NUM_THREADS=$threads; then
-  echo "signoff: the flow did not reach the GDS and the views"
-  exit 1
-fi
+for outline in $outlines; do
+  results=build/flow/$outline
+  name=dpu$([ "$outline" = strip ] && echo _strip)
+  config=signoff/$name.toml
+  mkdir -p build/signoff_own/$outline
 
-# SIGN-OFF
-step power_sources openroad -no_init -no_splash -exit -python scripts/power_sources.py \
-  $results/1_floorplan.odb signoff/dpu.toml --check
-signoff run signoff/dpu.toml 2>&1 | tee build/signoff_own/signoff.log
-verdict=$(tail -n 1 build/signoff_own/signoff.log)
+  # LAYOUT
+  # A dirty layout is still judged, so the flow stops only where it cannot
+  # write the final database, the GDS and the views.
+  if ! make final views OUTLINE=$outline NUM_THREADS=$threads; then
+    echo "signoff: the $outline flow did not reach the GDS and the views"
+    failed="$failed $outline:flow"
+    continue
+  fi
 
-# OWN CHECKS
-step clock_report make clock-report CLOCK_ODB=$results/6_final.odb \
-  CLOCK_SPEF_DIR=build/signoff/dpu/parasitics NUM_THREADS=$threads
-step scan_shift make scan-shift NETLIST=$results/6_final.v NUM_THREADS=$threads
-step xcheck make xcheck NETLIST=$results/6_final.v
-step outline make outline-report OUTLINE_ODB=$results/6_final.odb
+  # SIGN-OFF
+  step $outline:power_sources openroad -no_init -no_splash -exit -python scripts/power_sources.py \
+    $results/1_floorplan.odb $config --check
+  signoff run $config 2>&1 | tee build/signoff_own/$outline/signoff.log
+  verdicts="$verdicts $name:$(tail -n 1 build/signoff_own/$outline/signoff.log | tr ' ' '_')"
 
-echo "sign-off: $verdict"
+  # OWN CHECKS
+  step $outline:clock_report make clock-report OUTLINE=$outline CLOCK_ODB=$results/6_final.odb \
+    CLOCK_SPEF_DIR=build/signoff/$name/parasitics NUM_THREADS=$threads
+  step $outline:scan_shift make scan-shift NETLIST=$results/6_final.v NUM_THREADS=$threads
+  step $outline:xcheck make xcheck NETLIST=$results/6_final.v
+  step $outline:outline make outline-report OUTLINE=$outline OUTLINE_ODB=$results/6_final.odb
+  if [ "$outline" = strip ]; then
+    step strip:pin_compare make pin-compare
+  fi
+done
+
+echo "sign-off:$verdicts"
 echo "own checks passed:${passed:- none}"
 echo "own checks open (signoff/pending):${open:- none}"
 echo "own checks failed:${failed:- none}"
-case $verdict in
-  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) [ -z "$failed" ] ;;
-  *) exit 1 ;;
-esac
+[ -z "$failed" ] || exit 1
+for verdict in $verdicts; do
+  case ${verdict#*:} in
+    SIGNOFF_PASS*|SIGNOFF_OPEN*) ;;
+    *) exit 1 ;;
+  esac
+done
