@@ -208,7 +208,7 @@ eco: route
 	  && ls $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef \
 	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
-	  $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
+	  status=1; $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
 	    ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco: routing again in attempt $$attempt"; done; [ $$status -eq 0 ])

@@ -65,12 +65,13 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells the repair left alone are locked, so that legalisation moves only
-# new and resized ones.
+# new and resized ones. Tie cells stay free, since a new cell beside a locked
+# one broke its padding (DPL-0033 in route-5).
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] \
-    && [$inst getPlacementStatus] == "PLACED" } {
+    && [$inst getPlacementStatus] == "PLACED" && ![string match *__conb_* [[$inst getMaster] getName]] } {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }

@@ -70,3 +70,63 @@ The "before" slack leaves out two antenna diodes on the ``scan_en`` net,
 which the flow's SDC bounds at 30 ns and which read -1.764 ns. Sign-off holds
 ``scan_en`` constant in every mode and does not time that net. The trial's
 sign-off run was not made, so its slack is the stage's own figure only.
+
+In route-5
+----------
+
+On route-5's routed database the stage ran in the chain to the GDS
+(``make final NUM_THREADS=8``). Its first attempt stopped in legalisation:
+
+::
+
+    [WARNING DPL-0011] Padding check failed (2).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Two tie cells had been locked, and new cells were legalised beside them
+inside their 1-site padding, which keeps conb_1 clear of npc.2. Tie cells
+are now left free with the new ones. The second attempt:
+
+::
+
+    [INFO RSZ-0034] Found 37 slew violations.
+    [INFO RSZ-0036] Found 4 capacitance violations.
+    [INFO RSZ-0039] Resized 33 instances.
+    [INFO RSZ-0038] Inserted 6 buffers in 23 nets.
+    [INFO RSZ-0094] Found 14 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 63 hold buffers.
+    eco: 116 cells new, resized or moved, 570 nets to route again
+    eco: 0 router markers, 1 antenna nets
+
+No DRT-1231 stop came this time, so one route session did it all. The three
+antenna rounds found 32, 10 and 3 nets, and one net (``net13306``) is left.
+The stage took 2,494 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss, sign-off's SPEF of ``5_route.odb``
+     - Before the ECO
+     - After the repair
+     - After the route
+   * - worst setup slack
+     - -0.258 ns (``u_cordic.y_q[20]``)
+     - +0.055 ns
+     - -0.202 ns (``u_cordic.x_q[16]``)
+   * - setup TNS
+     - -0.758 ns
+     - 0
+     - -0.306 ns
+   * - worst hold slack
+     - 0.048 ns
+     - 0.100 ns
+     - 0.100 ns
+   * - slew and capacitance lines over the limit
+     - 242
+     - 25
+     - not reported
+
+The "after the route" column reads the same SPEF again: the nets that the
+ECO routed anew keep their old figures, and new nets have none. Of the 25
+lines left after the repair, 18 are one net from a shadow register to
+``cfg_vote_t[7]/D`` with 17 antenna diodes on it (1.89 ns), which the repair
+could not buffer.

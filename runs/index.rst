@@ -123,6 +123,26 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers, LVS pass, 1 antenna net
      - 492,400 (cells 432,200, taps 60,200)
      - 42.32 %
+   * - route-5
+     - route-4's, with pixel pins over their logic, SRAM pin buffers, the AHB slave at its pins, cloned clock gates, fitted wire RC and the ECO in the chain
+     - GDS and a whole sign-off run
+     - -0.455 (sign-off, through an open trunk net)
+     - see ``route5.rst``
+     - -0.249
+     - 0 (global route)
+     - 0 router markers; 35 opens and 89 minimum-area violations on trunk nets, LVS fails on the opens, 1 antenna net
+     - 546,000 (cells 485,800, taps 60,200)
+     - 43.09 %
+   * - strip-1
+     - route-5's scan netlist, strip core 3,657.9 um
+     - ECO stage
+     - -0.331 (global route, flow estimate)
+     - -4.332
+     - -0.025
+     - 0 (global route, trunk without its rule)
+     - 0 router markers, 6 antenna nets before the ECO
+     - 553,400 at global route
+     - 49.36 % at global route
 
 Records:
 
@@ -133,6 +153,10 @@ Records:
 - ``clock_tree.rst``: the trunk, the leaf trees and the clock report (cts-1, cts-2).
 - ``route_attempt.rst``: the first routing attempt, which did not converge (route-1), and route-2.
 - ``route_base.rst``: the first complete layouts and sign-off runs (route-3, route-4), the fixes between them and the ECO trials.
+- ``layer_rc.rst``: the flow's wire RC fitted to sign-off's extraction of route-4.
+- ``eco.rst``: the ECO stage on sign-off's parasitics, its trial on route-4 and its run in route-5.
+- ``route5.rst``: route-5, the closure run of the base outline, class by class.
+- ``strip.rst``: the strip outline's first run.
 
-The placement density of route-4 is ``base_place.png`` and its routed signal
+The placement density of route-5 is ``base_place.png`` and its routed signal
 wires are ``base_route.png``.

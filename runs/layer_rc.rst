@@ -425,19 +425,23 @@ by the 507 leaf nets. The pix_clk trunk is then estimated two to nine times
 too resistive. The platform's clock R (0.157 ohm/um) suits the trunk and
 misses the leaves.
 
+What the flow uses
+------------------
+
+``flow/layer_rc.tcl`` takes the fitted layer values for global routing and
+the fitted ``set_wire_rc -signal`` values for placement. For clock nets at
+placement it keeps the platform's choice of met3 (``set_wire_rc -clock -layer
+met3``), which now reads met3's fitted values, 0.457 ohm/um at ss: inside the
+trunk's range above and below the leaves'. ``flow/common.tcl`` sources it in
+place of the platform's file, and every stage lists it among its inputs.
+``scripts/clock_report.tcl`` keeps the platform's file, since it runs one
+corner and reads extracted parasitics in sign-off's use.
+
 Not checked
 -----------
 
-- No stage was rerun with ``flow/layer_rc.tcl``. The stage digests do not
-  list it, so a regenerated file reruns nothing unless it is added to the
-  stage inputs.
-- The pix_clk trunk balancing in ``flow/clock_trunk.tcl`` will see a trunk
-  that is too resistive with these clock values. Balancing the trunk with a
-  trunk value and the leaves with the leaf value needs a split that
-  ``set_wire_rc`` does not offer, and was not tried.
-- ``flow/layer_rc.tcl`` names the corners slow and fast, which a session of
-  one corner (such as ``scripts/clock_report.tcl``) does not define. Sourced in a
-  session of the default corner it stops with ``STA-0107 slow is not the
-  name of a scene``.
+- The placement estimate of the clock arrivals with the met3 choice was not
+  measured against sign-off's on route-4; route-5's sign-off run is the first
+  comparison (``runs/route5.rst``).
 - The tt corner and the sign-off run's own modes were not part of the
   comparison, and the fit uses one layout.

@@ -16,33 +16,39 @@ the design review in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off: the whole sign-off run of route-4 ends with
-the misses listed in `signoff/pending`. Figures name the run that gave them
+The design is not signed off. The whole sign-off run of route-5, the base
+outline rebuilt with a fix at the cause of each of route-4's misses, ends
+SIGNOFF FAIL: the ECO stage, new in the chain to the GDS, left 35 pix_clk
+trunk nets open at antenna diodes that it added, and the routing and
+parasitics checks fail on them (`runs/route5.rst`). Every miss stands in
+`signoff/pending` with its figure. Figures name the run that gave them
 (records in `runs/`). From route-3 on, timing is sign-off's, on parasitics
-extracted from the routed layout, in every mode at ss, tt and ff.
+extracted from the routed layout, in every mode at ss, tt and ff. The strip
+outline has reached its ECO stage and is not judged yet (`runs/strip.rst`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| cells at synthesis | about 35,000 | 34,886 at K = 3 | route-4 (sign-off `size`) |
-| setup, func, ss | 0 ns | -0.256 ns, 5 endpoints (HADDR[5] to HRDATA[3]) | route-4 |
-| setup in shift and capture, hold and removal in every mode | 0 ns | met | route-4 |
-| pix_clk period | 12.25 ns | missed by 0.256 ns on an AHB input path at ss | route-4 |
-| pix_clk insertion delay | 3.8 ns at most | 3.841 ns at ss, 2.174 at tt, 1.440 at ff | route-4, `make clock-report` |
-| pix_clk skew | 0.7 ns at most | 0.678 ns at ss | route-4, `make clock-report` |
-| clock-pin slew at tt | 150 ps | 328 ps, 59 pins of `u_vote.u_score` | route-4 |
-| global route overflow | 0 | 0 | route-3, route-4 |
-| router markers, DRC, LVS | clean | 0 markers; DRC and LVS pass | route-3, route-4 |
-| antenna | clean | 1 net | route-4 |
-| slew and capacitance | Liberty and SDC limits | 178 slew and 25 capacitance misses at ss, 7 SRAM outputs at tt | route-4 |
-| power, workload run, tt | none set | 81.4 mW (SRAMs at their Liberty and stated figures) | route-4 |
-| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.58 mV on VDD (0.42 %), 7.29 mV on VSS | route-4 |
-| utilization, base outline | 42 % at 5:2 | 42.32 %, aspect 2.4988 | route-4, `make outline-report` |
-| bench line cycles | 544 at most | 544 | route-4 (sign-off `goals`) |
-| testbench runs, gate-level runs | all pass | 10 of 10; 20 of 20 on the synthesised and final netlists | route-4 |
-| line and branch coverage | 90 % | 3 of 3 items pass | `signoff --only coverage`, CI |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, CI |
-| scan shift through all 8 chains, final netlist | pass | pass | route-4, `make scan-shift` |
-| no unknown control output after reset, final netlist | pass | pass | route-4, `make xcheck` |
+| cells at synthesis | about 35,000 | 34,895 at K = 3 | route-5 (sign-off `size`) |
+| setup, every mode, ss and ff | 0 ns | -0.455 ns at ss in func, u_lattice, captured through an open trunk net; the AHB read path has 0.868 ns (-0.256 ns in route-4) | route-5 |
+| hold, every mode | 0 ns | -0.249 ns at ss, 5 endpoints; -0.200 ns at ff, 54 (scan paths) | route-5 |
+| removal, shift and capture | 0 ns | -0.123 ns at ss, hresetn to HRDATA | route-5 |
+| pix_clk insertion delay | 3.8 ns at most | 3.497 ns at ss, 1.948 at tt, 1.288 at ff | route-5, `make clock-report` |
+| pix_clk skew | 0.7 ns at most | 1.248 ns at ss (earliest sinks behind the open trunk nets) | route-5, `make clock-report` |
+| clock-pin slew at tt | 150 ps | 325 ps, 20 pins | route-5 |
+| port registers from the mean clock arrival | 0.5 ns | 0.702 ns, pix_clk input registers | route-5 |
+| global route overflow | 0 | 0 | route-5 |
+| router markers, DRC, LVS | clean | 0 router markers; 35 opens and 89 minimum-area violations on trunk nets | route-5 |
+| antenna | clean | 1 net | route-5 |
+| slew and capacitance | Liberty and SDC limits | 9 slew and 2 capacitance misses at ss; no SRAM output over its limit | route-5 |
+| static IR drop per rail, met5 straps fed at their ends | 3 % | pass | route-5 |
+| utilization, base outline | 42 % at 5:2 | 43.09 %, aspect 2.4988 | route-5, `make outline-report` |
+| die area (goal) | 7,200,000 um2 at most | 7,117,593 um2 | route-5 |
+| bench line cycles | 544 at most | 544 | route-5 (sign-off `goals`) |
+| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 on the synthesised and final netlists | route-5 |
+| line and branch coverage | 90 % | 3 of 3 items pass | route-5, CI |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 28 and 101 proved harmless in func mode | route-5, `tests/formal/run.sh` |
+| scan shift through all 8 chains, final netlist | pass | pass | route-5, `make scan-shift` |
+| no unknown control output after reset, final netlist | pass | pass | route-5, `make xcheck` |
 
 ## RTL freeze
 
@@ -62,39 +68,44 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
-modes, and the base outline taken to the GDS: scan replacement and stitching
-(8 chains), a placed pix_clk trunk with leaf trees, hclk's tree, repair at
-both corners after the tree and after global route, global route without
-overflow, detailed route without markers, fill, the final database, netlist
-and GDS. `make signoff` builds all of it from the committed files and runs
-`signoff run signoff/dpu.toml` with the own checks; from a clean checkout it
-took 105.6 minutes and ended SIGNOFF OPEN (`runs/route_base.rst`). In route-4's run the
-lock, function, logic, crossings, placement, macros, grid, routing, power,
-IR drop, DRC, LVS and most timing checks pass: 25 checks pass (26 with the
-record in the clean run), 4 are open and 5 do not apply.
+modes, and the base outline taken to the GDS and its views. The flow places
+the pixel pins over the logic that takes them, a buffer beside every used
+SRAM pin, the AHB slave beside its pins, and a clone of each wide clock gate
+beside its registers; its wire RC is fitted to sign-off's extraction
+(`runs/layer_rc.rst`); and an ECO stage repairs the routed database on
+sign-off's own parasitics and routes again (`runs/eco.rst`). `make signoff`
+builds both outlines from the committed files and runs `signoff run` and the
+own checks on each.
 
-Open, each with its figure in `signoff/pending`: setup on AHB input paths,
-slew and capacitance misses that the flow's estimated parasitics do not see,
-clock-pin slew in the gated trees of `u_vote.u_score`, one antenna net, and
-pix_clk insertion delay 41 ps over its limit at ss. The ECO stage that is
-meant to fix the first two on extracted parasitics (`make eco`) does not
-route yet (DRT-1231); a variant that reroutes every net after the repair
-reached 0 markers in a trial (`runs/route_base.rst`). The strip outline and the
-hand-off views are not started.
+In route-5's sign-off run the AHB read path has 0.868 ns to spare at ss
+where route-4 missed by 0.256 ns, no SRAM pin
+breaks its limits, the gated trees no longer break the clock-pin slew limit,
+and pix_clk insertion is 3.497 ns at ss (3.841 in route-4). The run ends
+SIGNOFF FAIL because the ECO's antenna rounds left 35 pix_clk trunk nets open
+at the diodes they added. The open trunk segments carry no parasitics, so
+skew (1.248 ns), setup (-0.455 ns), hold (-0.249 ns on scan paths), port
+skew and clock slew read wrong as well; each stands in `signoff/pending` with its figure, and the
+record gives the cause. The base is not signed off.
+
+Not done: the strip outline's sign-off run (its layout reached the ECO
+stage), the integration notes for both revisions, and release 1.0.
 
 Known weaknesses:
 
-- Three mutants survive the bench (`runs/mutants.rst`); mutant 5 is shown
-  unreachable by a probe and a one-off proof, 28 and 101 are not proved
-  harmless.
-- In cts-2, 13 of 22 leaf trees missed the plan's 1.3 ns tap-to-leaf budget
-  (not measured since), and in route-4 the placed trunk missed its 2.0 ns
-  budget at 4 taps; insertion delay and skew are judged as a whole by the
-  clock report.
+- Mutants 5, 28 and 101 survive sign-off's mutant check. 5 is shown
+  unreachable by a probe and a one-off proof, and 28 and 101 are proved
+  harmless in func mode by `tests/formal/run.sh`. In test mode mutant 101
+  changes the outputs, and no test covers that.
+- The trunk misses the plan's 2.0 ns budget at 50 of its 62 sinks, and 10 of
+  64 leaf trees miss the 1.3 ns leaf budget, on the placement estimate.
+  Insertion delay and skew are judged as a whole by the clock report.
+- Route-5 holds 13,798 antenna diodes against 5,627 in route-4, and its
+  standard cells grew to 0.546 mm2, so the strip core of 3,657.9 um stands at
+  about 49.4 %; 48 % would need about 3,750 um from route-5's area.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
-- The 20 um column of port buffers at the east edge of the base lies in the
-  strip that the strip outline cedes.
+- The hresetn budget (6 ns) is 3 ns tighter than the other AHB inputs, and
+  the integration notes state it as a requirement on the reset controller.
 
 ## Tools
 
@@ -106,23 +117,30 @@ one level, flat, so the sign-off command's timing is the whole timing.
 
 ## Running
 
-    make ci          # the test command: bench and mutants, model tests, case check,
-                     # synthesis and global placement, early sign-off, floorplan checks
-    make signoff     # the whole flow from the committed files, then `signoff run` and the own checks
-    make place       # synthesis through detailed placement (NUM_THREADS, default 4)
+    make ci          # the test command: bench and mutants, model tests, case check, reset-mutant
+                     # proofs, synthesis and global placement, early sign-off, floorplan and pin checks
+    make signoff     # both outlines from the committed files, then `signoff run` and the own checks
+                     # (OUTLINES="base" for one)
+    make place       # synthesis through detailed placement (NUM_THREADS, default 4; OUTLINE=base or strip)
     make early       # signoff --early on the placed database
-    make trunk cts   # placed pix_clk trunk, leaf trees, repair at both corners
-    make route final # global and detailed routing, fill, final database, netlist and GDS
-    make eco         # timing repair on the routed database (does not route yet)
-    make power-sources   # regenerate the IR-drop feed points in signoff/dpu.toml from the floorplan
+    make trunk cts   # placed pix_clk trunk with cloned clock gates, leaf trees, repair at both corners
+    make route       # global and detailed routing with antenna repair
+    make eco         # repair on sign-off's own extraction of the routed database, incremental route
+    make final       # all of the above, then fill, final database, netlist and GDS
+    make views       # abstract LEF, Liberty at ss, tt and ff, SPEF, netlists and mode SDCs for a top
+    make power-sources   # regenerate the IR-drop feed points of the outline's sign-off configuration
     make clock-report    # own check: pix_clk insertion delay and skew at every corner
                          # (CLOCK_ODB, CLOCK_SPEF_DIR for the final database)
     make scan-shift      # own check: shift through all 8 chains of the scan netlist
     make xcheck          # own check: no unknown control output after reset (Icarus)
     make outline-report  # own check: utilization and aspect, and the outline the area gives
+    make pin-compare     # own check: the strip's pins against the base's (pin-compare-bad: its bad cases)
     make picture         # layout picture (PICTURE_MODE=placement or routing)
 
-Build results go to `build/`.
+`views/` holds the abstract LEF and Liberty models that `make views` writes;
+they are generated files. `flow/layer_rc.tcl` is generated by `scripts/layer_rc.py` from a routed
+database and its sign-off SPEF (`runs/layer_rc.rst` gives the command). Build
+results go to `build/`.
 
 ## Repository
 
@@ -131,9 +149,11 @@ Build results go to `build/`.
 | `rtl/` | SystemVerilog RTL, one module per file, top `dpu` |
 | `tb/` | self-checking testbench and SRAM simulation models |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/cases/` | generated cases (`model/make_cases.py`) and the floorplan check's bad case |
+| `tests/cases/` | generated cases (`model/make_cases.py`), and the bad cases of the floorplan check, the pin comparison and the reset-mutant proof |
+| `tests/formal/` | proof that mutants 28 and 101 leave the outputs unchanged in func mode (`tests/formal/run.sh`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the flow's SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings and the pin order |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configuration, the locked limits and the pending list of open items |
+| `signoff/` | sign-off configurations of both outlines, the locked limits and the pending list of open items |
+| `views/` | generated abstract LEF and Liberty models of each outline (`make views`), which sign-off holds to the rebuilt ones |
 | `runs/` | run table, run records and the layout picture |
