@@ -127,10 +127,10 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - route-4's, with pixel pins over their logic, SRAM pin buffers, the AHB slave at its pins, cloned clock gates, fitted wire RC and the ECO in the chain
      - GDS and a whole sign-off run
      - -0.455 (sign-off, through an open trunk net)
-     - see ``route5.rst``
+     - -2.8 (17 endpoints)
      - -0.249
      - 0 (global route)
-     - 0 router markers; 35 opens and 89 minimum-area violations on trunk nets, LVS fails on the opens, 1 antenna net
+     - 0 router markers; DRC fails on 89 minimum-area shapes and LVS on 35 opens, all on trunk nets; 1 antenna net
      - 546,000 (cells 485,800, taps 60,200)
      - 43.09 %
    * - strip-1

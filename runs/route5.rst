@@ -188,6 +188,12 @@ through ``pix_clk_trunk_root4_out``, whose load reads 10 fF.
    * - routing
      - 35 opens, 89 minimum-area violations on trunk nets
      - pass
+   * - DRC
+     - 42 m3.6 and 47 m4.4a minimum-area shapes (the same)
+     - pass
+   * - LVS
+     - 35 opens (the same nets)
+     - pass
    * - parasitics
      - 35 nets partial
      - pass
@@ -195,3 +201,8 @@ through ``pix_clk_trunk_root4_out``, whose load reads 10 fF.
 The own checks on the final netlist pass: scan shift through all 8 chains,
 the four-state check, and the outline (43.09 %, aspect 2.4988, die 7,117,593
 um2). The clock report fails on pix_clk skew at ss, as above.
+
+The verdict is ``SIGNOFF FAIL dpu (not signed off): 22 passed; failed:
+routing, drc, lvs, parasitics, slack, clocks, electrical; open: antenna``.
+Power came to 83.5 mW and the static drop to 7.616 mV (0.42 %), and the
+die-area goal passed. ``runs/signoff.csv`` holds this run's figures.

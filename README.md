@@ -19,8 +19,8 @@ the design review in `doc/design_review.rst`.
 The design is not signed off. The whole sign-off run of route-5, the base
 outline rebuilt with a fix at the cause of each of route-4's misses, ends
 SIGNOFF FAIL: the ECO stage, new in the chain to the GDS, left 35 pix_clk
-trunk nets open at antenna diodes that it added, and the routing and
-parasitics checks fail on them (`runs/route5.rst`). Every miss stands in
+trunk nets open at antenna diodes that it added, and the routing, DRC, LVS
+and parasitics checks fail on them (`runs/route5.rst`). Every miss stands in
 `signoff/pending` with its figure. Figures name the run that gave them
 (records in `runs/`). From route-3 on, timing is sign-off's, on parasitics
 extracted from the routed layout, in every mode at ss, tt and ff. The strip
@@ -37,10 +37,11 @@ outline has reached its ECO stage and is not judged yet (`runs/strip.rst`).
 | clock-pin slew at tt | 150 ps | 325 ps, 20 pins | route-5 |
 | port registers from the mean clock arrival | 0.5 ns | 0.702 ns, pix_clk input registers | route-5 |
 | global route overflow | 0 | 0 | route-5 |
-| router markers, DRC, LVS | clean | 0 router markers; 35 opens and 89 minimum-area violations on trunk nets | route-5 |
+| router markers, DRC, LVS | clean | 0 router markers; DRC fails on 89 minimum-area shapes and LVS on 35 opens, all on trunk nets | route-5 |
 | antenna | clean | 1 net | route-5 |
 | slew and capacitance | Liberty and SDC limits | 9 slew and 2 capacitance misses at ss; no SRAM output over its limit | route-5 |
-| static IR drop per rail, met5 straps fed at their ends | 3 % | pass | route-5 |
+| power, workload run, tt | none set | 83.5 mW (SRAMs at their Liberty and stated figures) | route-5 |
+| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.616 mV (0.42 %) | route-5 |
 | utilization, base outline | 42 % at 5:2 | 43.09 %, aspect 2.4988 | route-5, `make outline-report` |
 | die area (goal) | 7,200,000 um2 at most | 7,117,593 um2 | route-5 |
 | bench line cycles | 544 at most | 544 | route-5 (sign-off `goals`) |
