@@ -140,8 +140,12 @@ had none. The ECO's antenna rounds take the trunk's double-width rule off
 while ``repair_antennas`` runs, which put diodes on the trunk nets; the
 detailed route that follows, with the rule back, left those diodes
 unconnected and the trunk's new stubs under minimum area. Route-4's detailed
-route stage used the same rounds without this fault, so what differs in the
-ECO (a new session on a routed database) is the next thing to trace. Until
+route stage used the same rounds without this fault. None of the 60 trunk
+nets had lost its wires in ``5_2_eco_grt.odb``, the database that the ECO's
+repair session hands to routing, so the trunk was rewired in the route
+session itself, by the detailed route or by the antenna rounds. The next
+run either leaves the trunk nets out of the antenna rounds or routes the
+trunk without its rule in both outlines, as the strip already does. Until
 then the open trunk segments carry no parasitics, and the clock figures that
 depend on them read wrong: the capture clock of the worst setup path runs
 through ``pix_clk_trunk_root4_out``, whose load reads 10 fF.

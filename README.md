@@ -76,17 +76,18 @@ beside its registers; its wire RC is fitted to sign-off's extraction
 (`runs/layer_rc.rst`); and an ECO stage repairs the routed database on
 sign-off's own parasitics and routes again (`runs/eco.rst`). `make signoff`
 builds both outlines from the committed files and runs `signoff run` and the
-own checks on each.
+own checks on each. In this form it has not been run from a clean checkout:
+route-5's figures come from `make final` and `signoff run` in a working build.
 
 In route-5's sign-off run the AHB read path has 0.868 ns to spare at ss
-where route-4 missed by 0.256 ns, no SRAM pin
-breaks its limits, the gated trees no longer break the clock-pin slew limit,
-and pix_clk insertion is 3.497 ns at ss (3.841 in route-4). The run ends
-SIGNOFF FAIL because the ECO's antenna rounds left 35 pix_clk trunk nets open
-at the diodes they added. The open trunk segments carry no parasitics, so
-skew (1.248 ns), setup (-0.455 ns), hold (-0.249 ns on scan paths), port
-skew and clock slew read wrong as well; each stands in `signoff/pending` with its figure, and the
-record gives the cause. The base is not signed off.
+where route-4 missed by 0.256 ns, no SRAM pin breaks its limits, the gated
+trees no longer break the clock-pin slew limit, and pix_clk insertion is
+3.497 ns at ss (3.841 in route-4). The run ends SIGNOFF FAIL because the
+ECO's antenna rounds left 35 pix_clk trunk nets open at the diodes they
+added. The open trunk segments carry no parasitics, and skew (1.248 ns),
+setup (-0.455 ns), hold (-0.249 ns on scan paths), port skew and clock slew
+are read through them. Each stands in `signoff/pending` with its figure, and
+the record gives the cause. The base is not signed off.
 
 Not done: the strip outline's sign-off run (its layout reached the ECO
 stage), the integration notes for both revisions, and release 1.0.
