@@ -61,9 +61,23 @@ stands at 49.4 % where 48 % is the target. At 48 % the strip core would be
 about 3,770 um wide from route-5's area. The width is kept for this run, and
 is to be set from the final base area once the base's area settles.
 
+Detailed route and ECO
+----------------------
+
+Detailed route ended with 0 markers and 6 antenna nets, after antenna rounds
+that found 294, 62 and 33 nets. The ECO stage then stopped twice with
+DRT-1231, each time on a pin of a cell that it had left alone::
+
+    [ERROR DRT-1231] Pin u_tap_correct.marker_q\[59\]/RESET_B does not have access point
+    eco: u_tap_correct.marker_q\[59\]/RESET_B has no access point, 6 nets of it taken up
+
+and its third session routed with 0 markers. Its antenna rounds found 27 and
+15 nets, and the third round was still routing (93 markers and falling) when
+this record was written. The trunk carries no rule in this outline, so the
+strip's run will show whether the base's trunk opens come from the rule.
+
 Not done in this run
 --------------------
 
-Detailed route was still running when this record was written, so the ECO,
-the GDS, the views, the pin comparison on the real databases and the sign-off
-run of the strip are not done.
+The end of the ECO, the GDS, the views, the pin comparison on the real
+databases and the sign-off run of the strip.
