@@ -65,13 +65,15 @@ Detailed route and ECO
 ----------------------
 
 Detailed route ended with 0 markers and 6 antenna nets, after antenna rounds
-that found 294, 62 and 33 nets. The ECO stage then stopped twice with
-DRT-1231, each time on a pin of a cell that it had left alone::
+that found 294, 62 and 33 nets. The ECO stage's route sessions stopped three
+times with DRT-1231, each on the RESET_B pin of a register
+(``u_lattice.stage3_depth_q[119]``, ``cfg_tap_offset[72]``,
+``u_tap_correct.marker_q[59]``)::
 
     [ERROR DRT-1231] Pin u_tap_correct.marker_q\[59\]/RESET_B does not have access point
     eco: u_tap_correct.marker_q\[59\]/RESET_B has no access point, 6 nets of it taken up
 
-and its third session routed with 0 markers. Its antenna rounds found 27 and
+and the fourth session routed with 0 markers. Its antenna rounds found 27 and
 15 nets, and the third round was still routing (93 markers and falling) when
 this record was written. The trunk carries no rule in this outline, so the
 strip's run will show whether the base's trunk opens come from the rule.
