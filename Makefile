@@ -161,13 +161,13 @@ early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB)
 
 # The placement density of 3_place.odb, or with PICTURE_MODE=routing the
-# signal wires of the final database.
+# signal wires of the final database, of the outline given.
 PICTURE_MODE ?= placement
-PICTURE_ODB = $(if $(filter routing,$(PICTURE_MODE)),$(BUILD)/flow/base/6_final.odb,$(BUILD)/flow/base/3_place.odb)
-PICTURE = $(BUILD)/flow/base/$(PICTURE_MODE).png
+PICTURE_ODB = $(if $(filter routing,$(PICTURE_MODE)),$(RESULTS_DIR)/6_final.odb,$(RESULTS_DIR)/3_place.odb)
+PICTURE = $(RESULTS_DIR)/$(PICTURE_MODE).png
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_MODE=$(PICTURE_MODE) PICTURE=$(PICTURE) \
-	  PICTURE_WIDTH=900 $(OPENROAD) flow/picture.tcl > $(BUILD)/flow/base/logs/picture.log 2>&1
+	  PICTURE_WIDTH=900 $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@size=$$(stat -c %s $(PICTURE)); echo "$(PICTURE): $$size bytes"; test $$size -le 204800
 
 clean:

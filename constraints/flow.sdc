@@ -37,6 +37,14 @@ set_false_path -from [get_clocks hclk] -through [get_ports {test_mode scan_en}] 
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_input_delay {*}$pix_clk_outside 0.0 [get_ports pix_rst_n]
 
+# BUS RESET IN TEST MODE
+# In shift and capture the tester drives hresetn on pix_clk's budget, and its
+# release is timed as removal at the hclk registers, whose clock arrives later
+# than pix_clk's mean. The flow times that removal too, so that hold repair
+# pads the path: without it the HRDATA registers beside the AHB pins were
+# 0.123 ns short at ss in shift and capture (route-5).
+set_input_delay {*}$pix_clk_outside -min 0.0 -add_delay [get_ports hresetn]
+
 # SCAN ENABLE
 # scan_en changes only between shift and capture, under the tester's 50 ns
 # clocks, and every sign-off mode holds it constant. Timing it at the mission

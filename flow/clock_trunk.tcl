@@ -523,6 +523,31 @@ dict for { region part } $region_sinks {
   }
 }
 
+# ANTENNA DIODES
+# A trunk wire runs a millimetre or more on met3 and met4 into one buffer or
+# gate input, over the antenna ratio. In route-5 the global router's antenna
+# repair gave such nets up to five diodes and routed them again, in part on
+# met1 and met2 (1,564 um of pix_clk_trunk_26_out), which raised their
+# resistance several fold and the insertion delay with it. A diode beside
+# every trunk input covers a met3 run of several millimetres, so the repair
+# leaves the trunk as the router first laid it.
+set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] != "INPUT" } {
+      continue
+    }
+    set sink [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master pix_clk_trunk_diode_[incr diodes]]
+    lassign [$sink getLocation] x y
+    $diode setLocation [expr { $x + [[$sink getMaster] getWidth] }] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+  }
+}
+puts "trunk: $diodes antenna diodes"
+
 # LEGALIZATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -532,20 +557,6 @@ global_connect
 # Ideal clock nets get no parasitics, so the clock is propagated first.
 set_propagated_clock [get_clocks $clock_port]
 estimate_parasitics -placement
-
-# NON-DEFAULT RULE
-set tech [ord::get_db_tech]
-set widths {}
-set spaces {}
-foreach name {met3 met4} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr { 2.0 * [$layer getWidth] / $dbu }]
-  lappend spaces $name [expr { 2.0 * [$layer getSpacing] / $dbu }]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spaces
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 # REPORT
 # The trunk ends at the input of each tap buffer and at each clock gate.

@@ -21,15 +21,6 @@ set_global_routing_layer_adjustment met4 0.1
 
 # GLOBAL ROUTE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# In the strip outline the router gave up the trunk's rule on one net to
-# clear congestion and then stopped with GRT-0183 on another, and a second
-# global route in the same session stopped with GRT-0171. There the trunk is
-# routed without its rule, as every other clock net is.
-if { $outline == "strip" } {
-  foreach net [[ord::get_db_block] getNets] {
-    $net setNonDefaultRule NULL
-  }
-}
 pin_access
 set status [catch { global_route -congestion_report_file $report_dir/congestion.rpt -verbose } message]
 if { $status != 0 } {
