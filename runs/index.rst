@@ -133,6 +133,16 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers; DRC fails on 89 minimum-area shapes and LVS on 35 opens, all on trunk nets; 1 antenna net
      - 546,000 (cells 485,800, taps 60,200)
      - 43.09 %
+   * - route-6
+     - route-5's, with the trunk without the double-width rule and a diode at each trunk input, and hresetn's test-mode removal timed in the flow
+     - ECO stage (sign-off run to come)
+     - -0.269 (global route, flow estimate)
+     - -2.435
+     - 0.086
+     - 0 (global route)
+     - 0 router markers, 3 antenna nets before the ECO; sign-off's extraction before the ECO has no partial nets
+     - 548,600 after detailed route (cells 488,400, taps 60,200)
+     - 43.13 % after detailed route
    * - strip-1
      - route-5's scan netlist, strip core 3,657.9 um
      - ECO stage
@@ -156,6 +166,7 @@ Records:
 - ``layer_rc.rst``: the flow's wire RC fitted to sign-off's extraction of route-4.
 - ``eco.rst``: the ECO stage on sign-off's parasitics, its trial on route-4 and its run in route-5.
 - ``route5.rst``: route-5, the closure run of the base outline, class by class.
+- ``route6.rst``: route-6, the trunk without its rule, where the trunk's wire goes, and the clock figures before the ECO.
 - ``strip.rst``: the strip outline's first run.
 
 The placement density of route-5 is ``base_place.png`` and its routed signal

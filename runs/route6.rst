@@ -1,0 +1,212 @@
+route-6: the trunk without its rule, and the bus reset in test mode
+===================================================================
+
+route-6 is the base outline built again from the floorplan with three
+changes, each at the cause of a route-5 miss (``make final NUM_THREADS=8``).
+The strip outline was built with the same scripts alongside it
+(strip-2, ``runs/strip.rst``).
+
+Where route-5's trunk faults came from
+--------------------------------------
+
+Two probes, each a ``signoff run --only`` with its own output folder,
+placed the fault before the changes were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Result
+   * - ``--only routing`` on route-5's ``5_route.odb``, the database before
+       the ECO, trunk with the double-width rule
+     - no opens and no minimum-area shapes (the only failure was the pending
+       row that had nothing to match)
+   * - ``--only routing,parasitics`` on strip-1's final database, trunk
+       without the rule, after an ECO with three DRT-1231 restarts
+     - both pass
+
+So the opens come from the ECO's detailed route of nets that carry the rule,
+and a trunk without it routes clean through the same ECO.
+
+The same strip database, timed by ``make clock-report`` on sign-off's
+extraction, showed why the trunk's delay was hard to hold even without the
+opens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pix_clk, strip-1, extracted
+     - ss
+     - tt
+     - ff
+   * - insertion (ns)
+     - 4.242
+     - 2.381
+     - 1.538
+   * - skew (ns)
+     - 1.289
+     - 0.703
+     - 0.413
+
+The latest sink (``u_vote.u_score.sum_depth_q[12]``) is reached through
+``pix_clk_trunk_11``, which drives 594 fF (1,933 um of met3 and 905 um of
+met4) and takes 0.89 ns, and ``pix_clk_trunk_12``, which takes 0.75 ns from
+an input slope of 0.96 ns. In route-5's database before the ECO, the latest
+sink (3.656 ns at ss) is reached through ``pix_clk_trunk_26_out``, 331 fF and
+2,296 ohm, with 399 um of met1 and 679 um of met2 although the flow asks for
+met3 and met4 on clock nets.
+
+The global router's guides of route-5 pointed at the antenna repair. Of the
+60 trunk nets, the nine with more than 300 um of guides below met3 (1,564 um
+for ``pix_clk_trunk_26_out``) all carried diodes from the router's antenna
+repair, and no trunk net without one had more than 293 um. The change below
+gave every trunk input a diode of its own in the trunk stage, to take the
+trunk out of the repair. Route-6 shows that this was not the cause (next
+section).
+
+The antenna repair after global route found 1,624 nets in route-5 and put in
+12,683 diodes over its five iterations (6,115, 2,968, 1,897, 1,087 and 616),
+which is where route-5's 13,798 diodes came from. Route-4's logs were not
+kept, so its count of 5,627 could not be split the same way.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss (route-5)
+     - Cause
+     - Change
+   * - 35 opens and 89 minimum-area shapes on trunk nets
+     - The ECO's detailed route of nets with the double-width rule.
+     - The trunk is built without the rule in both outlines. The strip's
+       exception in ``flow/global_route.tcl`` goes with it.
+   * - trunk wire on met1 and met2
+     - The antenna repair's diodes on trunk nets, and the reroute after
+       them.
+     - The trunk stage puts a diode beside each trunk input (122 in the
+       base), so the repair has nothing to mend there.
+   * - removal -0.123 ns in shift and capture, hresetn to ``HRDATA[19]``
+     - In test mode hresetn is timed from pix_clk's mean arrival, which
+       comes about 0.4 ns before hclk's at the AHB registers. The flow's SDC
+       timed hresetn from hclk only, so hold repair never saw the miss.
+     - ``constraints/flow.sdc`` adds pix_clk's minimum input delay on
+       hresetn, as it already did for pix_rst_n.
+
+Trunk spacing was left at 1,100 um. On the placement estimate after the tree
+(``make clock-report`` on ``4_cts.odb``), shorter spacing only added stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk spacing (um)
+     - pix_clk insertion at ss (ns)
+     - skew at ss (ns)
+   * - 1,100 (route-5's tree)
+     - 3.508
+     - 0.303
+   * - 750
+     - 3.762
+     - 0.297
+   * - 550
+     - 3.929
+     - 0.263
+
+Global and detailed route
+-------------------------
+
+Global route ended with no overflow, at -0.269 ns (TNS -2.435 ns) and hold
++0.086 ns after its repair, on the fitted estimate. The antenna repair found
+1,585 nets and put in 14,157 diodes (6,293, 3,621, 2,258, 1,334 and 651),
+with 15 nets left. Detailed route took 2,606 s and ended with 0 markers and
+3 antenna nets after rounds that found 102, 15 and 6.
+
+The trunk diodes did not keep the trunk on met3 and met4. Guides below met3
+on the 60 trunk nets add up to 14.8 mm, against 10.2 mm in route-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk net, route-6
+     - Trunk diodes
+     - Repair diodes
+     - Guides below met3 (um)
+   * - ``pix_clk_trunk_25_out``
+     - 1
+     - 0
+     - 1,251
+   * - ``pix_clk_trunk_31_out``
+     - 2
+     - 0
+     - 1,058
+   * - ``pix_clk_trunk_27_out``
+     - 1
+     - 0
+     - 981
+   * - ``pix_clk_trunk_28_out``
+     - 1
+     - 1
+     - 768
+   * - ``pix_clk_trunk_root4_out``
+     - 1
+     - 0
+     - 649
+
+``pix_clk_trunk_25_out`` runs from its buffer in the spine (x 590, y 546) on
+met3 to x 1,118, and then steps east along the spine's north edge on met1 and
+met2 in gcell-sized hops before it climbs to met4 in the channel at x 1,304.
+These are detours of the router's overflow passes in the spine, where met3
+and met4 are full, and they do not hold the clock layer range. The diodes
+play no part.
+
+Sign-off's extraction of the routed database before the ECO (the
+``eco_parasitics`` stage) has no partial nets, so the trunk without its rule
+routed whole. On that extraction the clock report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pix_clk, before the ECO
+     - ss
+     - tt
+     - ff
+   * - insertion (ns), route-6
+     - 3.963
+     - 2.209
+     - 1.433
+   * - skew (ns), route-6
+     - 0.962
+     - 0.519
+     - 0.307
+   * - insertion (ns), route-5, with the rule
+     - 3.656
+     -
+     -
+
+The latest sink, ``u_cfg_sync.snapshot_request_synced`` at 3.963 ns, is
+reached through ``pix_clk_trunk_root4_out`` (533 um of met2, 0.21 ns of wire
+and a 0.52 ns slope), ``pix_clk_trunk_7`` (0.70 ns), ``pix_clk_trunk_38``
+(0.59 ns slope at its loads), a tap, and ``clock_balance_116``, a
+clkdlybuf4s25_1 of 0.57 ns that the tree stage added to pad this branch up
+to the latest sink of the estimate. The tree is balanced on estimated trunk
+wires that run on met3, and the router lays part of the trunk on met2, so
+the padding lands on branches that are already late.
+
+Where this leaves the clock
+---------------------------
+
+Two attempts at pix_clk insertion and skew have followed route-4's miss
+(3.841 ns): route-5 (cloned gates, tighter taps and the double-width rule,
+3.656 ns before the ECO, then opens) and route-6 (no rule, 3.963 ns before
+the ECO). Each could be judged on extraction only after routing, and in
+each the trunk's routed resistance, not its topology, set the latest
+arrival. The next attempt has to make the routed trunk match what the tree
+is balanced on. Two ways are open:
+
+- balance the tree after global route, on the global router's own wires
+  (``estimate_parasitics -global_routing``), by resizing the padding cells;
+- route the trunk before the other nets and hold its wires, so that the
+  overflow passes cannot move it below met3.
+
+Neither has been tried yet.

@@ -19,12 +19,20 @@ the design review in `doc/design_review.rst`.
 The design is not signed off. The whole sign-off run of route-5, the base
 outline rebuilt with a fix at the cause of each of route-4's misses, ends
 SIGNOFF FAIL: the ECO stage, new in the chain to the GDS, left 35 pix_clk
-trunk nets open at antenna diodes that it added, and the routing, DRC, LVS
-and parasitics checks fail on them (`runs/route5.rst`). Every miss stands in
+trunk nets open, and the routing, DRC, LVS and parasitics checks fail on them
+(`runs/route5.rst`). The table below gives that run. Every miss stands in
 `signoff/pending` with its figure. Figures name the run that gave them
 (records in `runs/`). From route-3 on, timing is sign-off's, on parasitics
-extracted from the routed layout, in every mode at ss, tt and ff. The strip
-outline has reached its ECO stage and is not judged yet (`runs/strip.rst`).
+extracted from the routed layout, in every mode at ss, tt and ff.
+
+Route-6 builds the trunk without its double-width rule, since the opens came
+from the ECO's detailed route of nets with that rule, and times hresetn's
+test-mode removal in the flow (`runs/route6.rst`). Sign-off's extraction of
+route-6 before its ECO has no partial nets, but its clock report reads
+3.963 ns of pix_clk insertion and 0.962 ns of skew at ss: the router lays
+parts of the trunk on met2 in the crowded spine, and the tree is balanced on
+estimates that put it on met3. Route-6's ECO, its sign-off run and the strip
+outline's second run (strip-2) had not ended when this was written.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -89,8 +97,9 @@ setup (-0.455 ns), hold (-0.249 ns on scan paths), port skew and clock slew
 are read through them. Each stands in `signoff/pending` with its figure, and
 the record gives the cause. The base is not signed off.
 
-Not done: the strip outline's sign-off run (its layout reached the ECO
-stage), the integration notes for both revisions, and release 1.0.
+Not done: the sign-off runs of route-6 and of the strip outline, the clock
+and IR figures of the integration notes (which now cover both revisions),
+and release 1.0.
 
 Known weaknesses:
 
@@ -101,9 +110,12 @@ Known weaknesses:
 - The trunk misses the plan's 2.0 ns budget at 50 of its 62 sinks, and 10 of
   64 leaf trees miss the 1.3 ns leaf budget, on the placement estimate.
   Insertion delay and skew are judged as a whole by the clock report.
-- Route-5 holds 13,798 antenna diodes against 5,627 in route-4, and its
-  standard cells grew to 0.546 mm2, so the strip core of 3,657.9 um stands at
-  about 49.4 %; 48 % would need about 3,750 um from route-5's area.
+- Route-5 holds 13,798 antenna diodes against 5,627 in route-4, 12,683 of
+  them from the antenna repair after global route, and route-6's repair put
+  in 14,157. The standard cells grew to 0.549 mm2 (route-6 after detailed
+  route), so the strip core of 3,657.9 um, 7/8 of the base's width, stands at
+  about 49.4 %, inside the outline check's 48 +- 2 %; 48 % exactly would need
+  about 3,707 um from route-6's area.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The hresetn budget (6 ns) is 3 ns tighter than the other AHB inputs, and
