@@ -48,6 +48,153 @@ proc net_state {} {
 set cells_before [cell_state]
 set nets_before [net_state]
 
+# CLOCK BALANCE
+# The tree stage balanced the pix_clk leaves on estimated wires, but the
+# router lays parts of the trunk on met2 in the spine, so on sign-off's
+# extraction the padded leaves spread over 0.96 ns at ss (route-6). Each
+# delay cell that the tree stage put ahead of a leaf is swapped for the
+# slowest one that keeps its registers no later than the latest leaf without
+# padding. Only the masters change, so the nets keep their extracted
+# parasitics.
+set balance_masters {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+}
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks pix_clk]] {
+  dict set clock_sinks [sta::sta_to_db_pin $pin] $pin
+}
+proc sinks_below { net } {
+  global clock_sinks
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [dict exists $clock_sinks $iterm] } {
+      lappend found $iterm
+      continue
+    }
+    if { ![regexp {__(clkbuf|clkdlybuf4s\d+|buf|s?dlclkp)_\d+$} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        set found [concat $found [sinks_below [$output getNet]]]
+      }
+    }
+  }
+  return $found
+}
+proc finite { value } {
+  return [expr { [string is double -strict $value] && abs($value) < 1e6 }]
+}
+proc latest_arrival { iterms } {
+  global clock_sinks
+  set latest 0.0
+  foreach iterm $iterms {
+    set arrival [get_property [dict get $clock_sinks $iterm] arrival_max_rise]
+    if { [finite $arrival] } {
+      set latest [expr { max($latest, $arrival) }]
+    }
+  }
+  return $latest
+}
+set pads {}
+set padded [dict create]
+foreach inst [$block getInsts] {
+  if { [string match clock_balance_* [$inst getName]] \
+    && [lsearch $balance_masters [[$inst getMaster] getName]] >= 0 } {
+    set below [sinks_below [[$inst findITerm X] getNet]]
+    if { [llength $below] > 0 } {
+      lappend pads [list $inst $below]
+      foreach iterm $below {
+        dict set padded $iterm 1
+      }
+    }
+  }
+}
+set target 0.0
+set earliest 1e9
+set latest 0.0
+dict for { iterm pin } $clock_sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![finite $arrival] } {
+    continue
+  }
+  set earliest [expr { min($earliest, $arrival) }]
+  set latest [expr { max($latest, $arrival) }]
+  if { ![dict exists $padded $iterm] } {
+    set target [expr { max($target, $arrival) }]
+  }
+}
+puts [format "eco: pix_clk at ss from %.3f to %.3f ns before balancing, latest leaf without padding %.3f ns" \
+  $earliest $latest $target]
+proc balance { entries masters } {
+  global target
+  set swapped 0
+  foreach entry $entries {
+    lassign $entry inst below
+    set cell [get_cells [$inst getName]]
+    set original [[$inst getMaster] getName]
+    set best ""
+    set best_latest 0.0
+    set fastest ""
+    set fastest_latest 1e9
+    foreach master $masters {
+      replace_cell $cell $master
+      set latest [latest_arrival $below]
+      if { $latest <= $target + 0.02 && ($best == "" || $latest > $best_latest) } {
+        set best $master
+        set best_latest $latest
+      }
+      if { $latest < $fastest_latest } {
+        set fastest $master
+        set fastest_latest $latest
+      }
+    }
+    if { $best == "" } {
+      set best $fastest
+    }
+    replace_cell $cell $best
+    if { $best != $original } {
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# A gated tree that comes early as a whole (the cfg_sync front gate's clone
+# in route-6, 0.67 ns ahead of the latest leaf) has no delay cell of its
+# own; its root buffer is given a weaker drive instead. It drives buffers
+# only, so no clock pin sees the slower edge.
+set roots {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_0_* [$inst getName]] \
+    && [[$inst getMaster] getName] == "sky130_fd_sc_hd__clkbuf_16" } {
+    set below [sinks_below [[$inst findITerm X] getNet]]
+    if { [llength $below] > 0 } {
+      lappend roots [list $inst $below]
+    }
+  }
+}
+set swapped [balance $pads $balance_masters]
+incr swapped [balance $roots {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}]
+incr swapped [balance $pads $balance_masters]
+set earliest 1e9
+set latest 0.0
+dict for { iterm pin } $clock_sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![finite $arrival] } {
+    continue
+  }
+  set earliest [expr { min($earliest, $arrival) }]
+  set latest [expr { max($latest, $arrival) }]
+}
+puts [format "eco: %d swaps among %d delay cells and %d tree roots, pix_clk at ss from %.3f to %.3f ns" \
+  $swapped [llength $pads] [llength $roots] $earliest $latest]
+
 # REPAIR
 # The margins cover the rerouted nets only, since every other net keeps the
 # parasitics sign-off extracted.

@@ -19,25 +19,30 @@ proc route_detail {} {
   if { $status == 0 } {
     return
   }
-  if { ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+  if { [llength $found] == 0 } {
     fail "detailed routing stopped: $message"
   }
-  set inst [$block findInst $inst_name]
-  if { $inst == "NULL" } {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if { $inst == "NULL" } {
-    fail "detailed routing stopped on $inst_name, which is not in the database"
-  }
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+  # Every pin that the log names is taken at once, since each new session
+  # costs the router's pin access again.
+  foreach { match inst_name pin_name } $found {
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
+    if { $inst == "NULL" } {
+      fail "detailed routing stopped on $inst_name, which is not in the database"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "eco: $inst_name/$pin_name has no access point, $count nets of it taken up"
   }
-  puts "eco: $inst_name/$pin_name has no access point, $count nets of it taken up"
   write_db $::env(ECO_ROUTE_ODB)
   exit 3
 }
