@@ -65,7 +65,7 @@ define stage
 	echo $$digest > $$stamp
 endef
 
-.PHONY: synth kit floorplan gpl place check-floorplan check-floorplan-bad early picture clean ci
+.PHONY: synth kit floorplan gpl place check-floorplan check-floorplan-bad spef-nets spef-nets-bad early picture clean ci
 
 # SYNTHESIS
 synth:
@@ -155,6 +155,17 @@ check-floorplan-bad: kit
 	  --outline base --pins $(PIN_FILE) --settings tests/cases/floorplan_bad/settings.mk; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
 	else echo "check-floorplan-bad: expected status 1, got $$status"; exit 1; fi
+
+# Every extracted net of a SPEF joined through its resistors. The bad case
+# must fail on its items (status 1).
+SPEF_FILE ?= $(BUILD)/signoff/$(DESIGN)$(if $(filter strip,$(OUTLINE)),_strip)/parasitics/ss_100C_1v60.spef
+spef-nets:
+	python3 scripts/spef_nets.py $(SPEF_FILE)
+
+spef-nets-bad:
+	@python3 scripts/spef_nets.py tests/cases/spef_bad/open.spef; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "spef-nets-bad: the check failed, as it must"; \
+	else echo "spef-nets-bad: expected status 1, got $$status"; exit 1; fi
 
 EARLY_ODB ?= $(BUILD)/flow/base/3_place.odb
 early:

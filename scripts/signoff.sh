@@ -71,6 +71,7 @@ for outline in $outlines; do
   step $outline:scan_shift make scan-shift NETLIST=$results/6_final.v NUM_THREADS=$threads
   step $outline:xcheck make xcheck NETLIST=$results/6_final.v
   step $outline:outline make outline-report OUTLINE=$outline OUTLINE_ODB=$results/6_final.odb
+  step $outline:spef_nets make spef-nets OUTLINE=$outline
   if [ "$outline" = strip ]; then
     step strip:pin_compare make pin-compare
   fi
