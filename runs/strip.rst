@@ -81,5 +81,66 @@ strip's run will show whether the base's trunk opens come from the rule.
 Not done in this run
 --------------------
 
-The end of the ECO, the GDS, the views, the pin comparison on the real
-databases and the sign-off run of the strip.
+The end of the ECO, the GDS, the views and the sign-off run of the strip.
+strip-2 replaced this run before it ended.
+
+strip-2
+=======
+
+strip-2 is the strip built again with route-6's scripts (``make final
+OUTLINE=strip NUM_THREADS=6``, ``runs/route6.rst``): the trunk without its
+rule in both outlines, a diode at each trunk input, hresetn's test-mode
+removal timed in the flow, and the ECO's clock balance. It starts from
+route-6's scan netlist, which global placement wrote again with the new SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Std-cell area (mm2), utilization
+   * - global route, after repair and antenna diodes
+     - -0.790
+     - -6.527
+     - 0.085
+     -
+   * - after detailed route
+     -
+     -
+     -
+     - 0.5556 (cells 0.4958, taps 0.0598), 49.40 %
+
+The trunk has 34 clone gates and 132 trunk diodes. The antenna repair after
+global route found 1,640 nets; detailed route took 4,845 s and ended with 0
+markers and 8 antenna nets.
+
+Sign-off's extraction of ``5_route.odb``, which the ECO reads, failed at ss
+on one net::
+
+    fail ss_100C_1v60: 1 of 42409 loaded nets have no or partial parasitics
+      (unrouted or open?): HRDATA[21]
+
+The net is routed, and its extraction at tt and ff is whole. At ss alone the
+extractor gives it an internal node between the output buffer and the port,
+and OpenSTA's ``report_parasitic_annotation`` on that SPEF lists
+``output11858/X`` as partially unannotated although the resistors join both
+ends. The row stands in ``signoff/pending`` as a tool item, and the project's
+own ``make spef-nets`` (``scripts/spef_nets.py``), which checks that every
+SPEF net joins its connections through its resistors, stands in for it: it
+finds the 42,409 nets of that SPEF whole. The same script finds route-5's 35
+open trunk nets in route-5's sign-off SPEF, the nets that sign-off's routing
+check named, and it fails on its bad case in CI.
+
+The ECO's clock balance found the strip's trunk too slow for any padding to
+help::
+
+    eco: pix_clk at ss from 3.038 to 4.143 ns before balancing, latest leaf without padding 4.086 ns
+    eco: 646 swaps among 654 delay cells and 45 tree roots, pix_clk at ss from 3.038 to 4.106 ns
+
+Leaves without padding already spread from 3.04 to 4.09 ns, against 3.06 to
+3.74 ns in the base, so the strip misses both the insertion limit and the
+skew limit whatever the delay cells are. The cause is the strip's trunk,
+which strip-1 already showed (``pix_clk_trunk_11`` driving 594 fF over
+2.8 mm, ``runs/route6.rst``).
