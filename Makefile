@@ -250,8 +250,29 @@ eco2: eco
 	    [ $$status -eq 3 ] || break; echo "eco2: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO2_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_3_eco.odb)
 
-final: eco2
-	$(call stage,final,$(RESULTS_DIR)/5_3_eco.odb flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\
+# A third round, since each round's routing moves the clock again: in
+# route-6 the first round's result put pix_clk's latest sink 0.155 ns later
+# than its balance, and the second's 0.045 ns later.
+ECO3_DIR = $(RESULTS_DIR)/eco3
+ECO3_SPEF_DIR = $(RESULTS_DIR)/eco3_parasitics/parasitics
+.PHONY: eco3
+
+eco3: eco2
+	$(call stage,eco3_parasitics,$(RESULTS_DIR)/5_3_eco.odb $(SIGNOFF_CONFIG),$(ECO3_SPEF_DIR)/ss_100C_1v60.spef,OUTLINE,\
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_3_eco -j 3 --out $(RESULTS_DIR)/eco3_parasitics \
+	  && ls $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO3_SPEF_DIR)/ff_n40C_1v95.spef)
+	$(call stage,eco3,$(RESULTS_DIR)/5_3_eco.odb $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO3_SPEF_DIR)/ff_n40C_1v95.spef \
+	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_4_eco.odb,$(ROUTE_VARS),\
+	  mkdir -p $(ECO3_DIR) && cp $(RESULTS_DIR)/5_3_eco.odb $(ECO3_DIR)/5_route.odb && \
+	  export RESULTS_DIR=$(ECO3_DIR) REPORT_DIR=$(ECO3_DIR)/reports ECO_SPEF_DIR=$(ECO3_SPEF_DIR) && \
+	  status=1; $(OPENROAD) flow/eco.tcl && cp $(ECO3_DIR)/5_2_eco_grt.odb $(ECO3_DIR)/5_2_eco_try.odb && \
+	  for attempt in 1 2 3 4 5 6; do \
+	    ECO_ROUTE_ODB=$(ECO3_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || break; echo "eco3: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
+	  cp $(ECO3_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_4_eco.odb)
+
+final: eco3
+	$(call stage,final,$(RESULTS_DIR)/5_4_eco.odb flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS),$(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(RESULTS_DIR)/6_final.def flow/gds.py,$(RESULTS_DIR)/6_final.gds,$(GDS_VARS),$(GDS_RUN))
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/5_3_eco.odb
+read_db $results_dir/5_4_eco.odb
 
 # FILL
 # Fill goes in after routing, as plain fill cells, because decap cells added

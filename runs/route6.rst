@@ -204,9 +204,63 @@ each the trunk's routed resistance, not its topology, set the latest
 arrival. The next attempt has to make the routed trunk match what the tree
 is balanced on. Two ways are open:
 
-- balance the tree after global route, on the global router's own wires
-  (``estimate_parasitics -global_routing``), by resizing the padding cells;
+- balance the tree on the wires as routed, by changing the padding cells;
 - route the trunk before the other nets and hold its wires, so that the
   overflow passes cannot move it below met3.
 
-Neither has been tried yet.
+The first is now in the ECO (next section). The second has not been tried.
+The global router's own estimate (``estimate_parasitics -global_routing`` on
+``5_1_grt.odb``) put the pix_clk sinks within 0.094 ns (one standard
+deviation) of sign-off's extraction after detailed route, with a spread of
+3.258 to 3.902 ns against the extraction's 3.001 to 3.963 ns.
+
+Clock balance in the ECO
+------------------------
+
+Without its delay cells, the latest pix_clk sink on route-6's extraction
+before the ECO comes at 3.735 ns and the earliest at 3.061 ns; the delay
+cells that the tree stage chose on estimated wires push some leaves to
+3.963 ns. The ECO now swaps each delay cell (clkdlybuf4s50, s25, s15,
+clkbuf_2, 4 or 8) for the slowest that keeps the registers below it no later
+than the latest leaf without padding, on sign-off's SPEF, and gives the root
+buffer of a gated tree that is early as a whole a weaker drive (clkbuf_8 or
+clkbuf_4; it drives only buffers). In route-6 one gated tree, behind the
+clone of ``u_cfg_sync.u_front_gate``, came 0.67 ns ahead of the latest leaf
+without a delay cell of its own. Only masters change, so the nets keep their
+extracted parasitics while the choice is made.
+
+The routed result moves again once the resized cells are placed and their
+nets routed, so the ECO now runs twice: the second round reads sign-off's
+extraction of the first round's database. The first round's repair could not
+see the wires of the buffers it added; it left ``wire15960``, a clkbuf_1, on
+213 fF, which cost -0.584 ns on an hclk to pix_clk bound path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - pix_clk at ss before balancing (ns)
+     - after balancing (ns)
+     - swaps
+     - cells and nets routed again
+     - setup before and after repair (ns)
+     - route sessions
+   * - 1, on ``5_route.odb``
+     - 3.001 to 3.963
+     - 3.150 to 3.755
+     - 530 of 686 delay cells, 43 roots
+     - 699 cells, 3,092 nets
+     - -1.704 (a flow-only scan_en bound), +0.051
+     - 3 (DRT-1231 twice), 2,609 s
+   * - 2, on round 1's database
+     - 3.131 to 3.910
+     - 3.131 to 3.776
+     - 129, 21 roots
+     - 154 cells, 794 nets
+     - -0.584, +0.055
+     - 2 (DRT-1231 once), 1,777 s
+
+Both rounds ended with 0 router markers and 0 antenna nets. The second
+round's figure before its repair, -0.584 ns, is sign-off's own figure for
+the first round's database.
+
