@@ -271,9 +271,19 @@ eco3: eco2
 	    [ $$status -eq 3 ] || break; echo "eco3: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO3_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_4_eco.odb)
 
-final: eco3
-	$(call stage,final,$(RESULTS_DIR)/5_4_eco.odb flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\
-	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS),$(OPENROAD) flow/final.tcl)
+# The strip's third round stopped in repair_timing with RSZ-0074 (the global
+# route of net _21041_ reaches one of its two pins, strip-2), so the strip
+# is finished from its second round until that is mended.
+ECO_LAST_base = eco3
+ECO_LAST_strip = eco2
+ECO_RESULT_eco2 = 5_3_eco
+ECO_RESULT_eco3 = 5_4_eco
+FINAL_INPUT = $(RESULTS_DIR)/$(ECO_RESULT_$(ECO_LAST_$(OUTLINE))).odb
+export FINAL_INPUT
+
+final: $(ECO_LAST_$(OUTLINE))
+	$(call stage,final,$(FINAL_INPUT) flow/final.tcl flow/common.tcl flow/layer_rc.tcl,\
+	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,$(LAYOUT_VARS) FINAL_INPUT,$(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(RESULTS_DIR)/6_final.def flow/gds.py,$(RESULTS_DIR)/6_final.gds,$(GDS_VARS),$(GDS_RUN))
 
 # NETLIST on the command line selects another netlist, such as the final one.

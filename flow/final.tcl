@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/5_4_eco.odb
+read_db $::env(FINAL_INPUT)
 
 # FILL
 # Fill goes in after routing, as plain fill cells, because decap cells added

@@ -26,13 +26,18 @@ trunk nets open, and the routing, DRC, LVS and parasitics checks fail on them
 extracted from the routed layout, in every mode at ss, tt and ff.
 
 Route-6 builds the trunk without its double-width rule, since the opens came
-from the ECO's detailed route of nets with that rule, and times hresetn's
-test-mode removal in the flow (`runs/route6.rst`). Sign-off's extraction of
-route-6 before its ECO has no partial nets, but its clock report reads
-3.963 ns of pix_clk insertion and 0.962 ns of skew at ss: the router lays
-parts of the trunk on met2 in the crowded spine, and the tree is balanced on
-estimates that put it on met3. Route-6's ECO, its sign-off run and the strip
-outline's second run (strip-2) had not ended when this was written.
+from the ECO's detailed route of nets with that rule, times hresetn's
+test-mode removal in the flow, balances the pix_clk leaves in the ECO on
+sign-off's extraction, and runs the ECO in three rounds, each on sign-off's
+extraction of the round before (`runs/route6.rst`). The whole sign-off run
+after its second round ends SIGNOFF OPEN: 27 checks pass, among them
+routing, DRC, LVS, antenna, parasitics, hold and removal in every mode, and
+three stand open in `signoff/pending`: setup (-0.190 ns at ss in func, two
+endpoints), clock-pin slew at tt (337 ps at the pix_rst_n synchronizer, 20
+pins) and electrical (20 slew pins and one capacitance pin at ss). The own
+clock report reads 3.821 ns of pix_clk insertion at ss (limit 3.8) and
+0.690 ns of skew. The third round and the strip outline's sign-off run were
+still running when this was written; the table below is still route-5's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
