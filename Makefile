@@ -179,9 +179,10 @@ early:
 PICTURE_MODE ?= placement
 PICTURE_ODB = $(if $(filter routing,$(PICTURE_MODE)),$(RESULTS_DIR)/6_final.odb,$(RESULTS_DIR)/3_place.odb)
 PICTURE = $(RESULTS_DIR)/$(PICTURE_MODE).png
+PICTURE_WIDTH ?= 900
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_MODE=$(PICTURE_MODE) PICTURE=$(PICTURE) \
-	  PICTURE_WIDTH=900 $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@size=$$(stat -c %s $(PICTURE)); echo "$(PICTURE): $$size bytes"; test $$size -le 204800
 
 clean:

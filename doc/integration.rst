@@ -18,9 +18,11 @@ Status
 
 The sign-off state of each revision is given in the README, section Targets
 and results. These notes describe the block as laid out and claim no
-sign-off for either revision. Measured figures name the run they come from.
-The clock and IR figures of route-6 (base) and strip-2 (strip) are filled in
-once their sign-off runs end.
+sign-off for either revision. Measured figures name the run they come from:
+route-6 after its third ECO round for the base, strip-2 for the strip. Note
+that the strip's pix_clk tree misses its limits (4.125 ns of insertion and
+1.110 ns of skew at ss in strip-2), so its port registers are not yet within
+0.5 ns of the mean that the budgets count from.
 
 Outlines
 --------
@@ -173,28 +175,28 @@ against the figures below.
      - strip, strip-2 (ns)
    * - pix_clk
      - ss_100C_1v60
-     - not yet measured
-     - not yet measured
+     - 3.456
+     - 3.707
    * - pix_clk
      - tt_025C_1v80
-     - not yet measured
-     - not yet measured
+     - 1.928
+     - 2.076
    * - pix_clk
      - ff_n40C_1v95
-     - not yet measured
-     - not yet measured
+     - 1.265
+     - 1.358
    * - hclk
      - ss_100C_1v60
-     - not yet measured
-     - not yet measured
+     - 3.312
+     - 3.336
    * - hclk
      - tt_025C_1v80
-     - not yet measured
-     - not yet measured
+     - 1.826
+     - 1.831
    * - hclk
      - ff_n40C_1v95
-     - not yet measured
-     - not yet measured
+     - 1.194
+     - 1.197
 
 The figures come from ``make clock-report`` (``scripts/clock_report.tcl``) on
 the final database and sign-off's extracted parasitics, as ``make signoff``
@@ -395,10 +397,10 @@ adds to it, and the chip budget must allow for it.
      - Static drop, worst rail
    * - base (route-6)
      - 0.80 and 4,199.46
-     - not yet measured
+     - 7.678 mV (0.43 %)
    * - strip (strip-2)
      - 0.80 and 3,677.36
-     - not yet measured
+     - 6.126 mV (0.34 %)
 
 Timing models
 -------------

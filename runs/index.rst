@@ -134,15 +134,15 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 546,000 (cells 485,800, taps 60,200)
      - 43.09 %
    * - route-6
-     - route-5's, with the trunk without the double-width rule and a diode at each trunk input, and hresetn's test-mode removal timed in the flow
-     - ECO stage (sign-off run to come)
-     - -0.269 (global route, flow estimate)
-     - -2.435
-     - 0.086
+     - route-5's, with the trunk without the double-width rule and a diode at each trunk input, hresetn's test-mode removal timed in the flow, and three ECO rounds with a clock balance
+     - GDS and a whole sign-off run after each ECO round
+     - -0.126 (sign-off, after the third round)
+     - -0.170 (2 endpoints)
+     - met
      - 0 (global route)
-     - 0 router markers, 3 antenna nets before the ECO; sign-off's extraction before the ECO has no partial nets
-     - 548,600 after detailed route (cells 488,400, taps 60,200)
-     - 43.13 % after detailed route
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 552,600 (cells 492,400, taps 60,200)
+     - 43.18 %
    * - strip-1
      - route-5's scan netlist, strip core 3,657.9 um
      - ECO stage
@@ -153,6 +153,16 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers, 6 antenna nets before the ECO
      - 553,400 at global route
      - 49.36 % at global route
+   * - strip-2
+     - route-6's scan netlist and scripts, strip core 3,657.9 um, two ECO rounds
+     - GDS and a whole sign-off run
+     - -0.191 (sign-off)
+     - -0.932 (11 endpoints)
+     - met
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 561,800 (cells 502,000, taps 59,800)
+     - 49.50 %
 
 Records:
 
@@ -166,8 +176,9 @@ Records:
 - ``layer_rc.rst``: the flow's wire RC fitted to sign-off's extraction of route-4.
 - ``eco.rst``: the ECO stage on sign-off's parasitics, its trial on route-4 and its run in route-5.
 - ``route5.rst``: route-5, the closure run of the base outline, class by class.
-- ``route6.rst``: route-6, the trunk without its rule, where the trunk's wire goes, and the clock figures before the ECO.
-- ``strip.rst``: the strip outline's first run.
+- ``route6.rst``: route-6, the trunk without its rule, where the trunk's wire goes, the ECO's clock balance in three rounds, and the sign-off runs.
+- ``strip.rst``: the strip outline's runs, strip-1 and strip-2, with its sign-off.
 
-The placement density of route-5 is ``base_place.png`` and its routed signal
-wires are ``base_route.png``.
+The placement density of route-6 is ``base_place.png`` and its routed signal
+wires are ``base_route.png``; strip-2's are ``strip_place.png`` and
+``strip_route.png``.

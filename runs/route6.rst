@@ -264,3 +264,114 @@ Both rounds ended with 0 router markers and 0 antenna nets. The second
 round's figure before its repair, -0.584 ns, is sign-off's own figure for
 the first round's database.
 
+
+The third round, on sign-off's extraction of the second round's database,
+found the latest leaf without padding at 3.750 ns, swapped 41 delay cells,
+routed 243 nets again in two sessions (DRT-1231 once) in 1,025 s, and ended
+with 0 router markers and 0 antenna nets.
+
+Sign-off
+--------
+
+``signoff run signoff/dpu.toml -j 8 --record`` after each round, and
+``make clock-report`` on sign-off's parasitics (the own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - after round 1
+     - after round 2
+     - after round 3
+   * - setup, func, ss (ns)
+     - -0.584, wire15960 (clkbuf_1 on 213 fF)
+     - -0.190, 2 endpoints
+     - -0.126, 2 endpoints, cfg_weight_r[1] to u_vote.u_score.extra_q[16]
+   * - setup, shift and capture, ss (ns)
+     - -0.584
+     - +0.221
+     - met
+   * - hold, every mode (ns)
+     - +0.083
+     - +0.080
+     - +0.098
+   * - removal, shift and capture
+     - met
+     - met
+     - met
+   * - slew pins over 1.5 ns, ss
+     - 27
+     - 20
+     - 16 (none at tt or ff)
+   * - capacitance pins over Liberty, ss
+     - 2
+     - 1
+     - 0
+   * - clock-pin slew at tt
+     - 337 ps, 20 pins
+     - 337 ps, 20 pins
+     - 337 ps, 20 pins
+   * - port registers from the mean, pix_clk
+     - within 0.5 ns
+     - 0.448 ns
+     - within 0.5 ns
+   * - pix_clk insertion and skew at ss, own clock report (ns)
+     - 3.910, 0.779
+     - 3.821, 0.690
+     - 3.788, 0.657
+   * - routing, DRC, LVS, antenna, parasitics
+     - pass
+     - pass
+     - pass
+   * - power (mW), static IR drop
+     - 85.0
+     - 85.1, 7.677 mV (0.43 %)
+     - 85.1, 7.678 mV (0.43 %)
+
+After the third round the own clock report reads, on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - pix_clk insertion (ns)
+     - pix_clk skew (ns)
+     - pix_clk mean (ns)
+     - hclk insertion (ns)
+     - hclk mean (ns)
+   * - ss_100C_1v60
+     - 3.788
+     - 0.657
+     - 3.456
+     - 3.615
+     - 3.312
+   * - tt_025C_1v80
+     - 2.156
+     - 0.377
+     - 1.928
+     - 1.998
+     - 1.826
+   * - ff_n40C_1v95
+     - 1.441
+     - 0.250
+     - 1.265
+     - 1.303
+     - 1.194
+
+The remaining misses, each in ``signoff/pending``:
+
+- Setup, -0.126 ns at ss in func on two endpoints. The launch clock of
+  ``cfg_weight_r[1]`` runs through the root buffer of the cfg_sync back-gate
+  clone, which the clock balance weakened to clkbuf_8, into a chain of seven
+  maj3 cells. The balance does not weigh setup slack.
+- Slew, 16 pins at ss, on nets that the router's antenna repair gave a row of
+  diodes (worst ``ANTENNA_694/DIODE``, 1.942 ns).
+- Clock-pin slew at tt, 337 ps at ``u_pix_reset.sync_q``. The tree stage's
+  leaf ``clknet_2_2_0_pix_clk_tap_west_south_south_south_south_out`` drives
+  14 sinks spread over 560 x 680 um from one clkbuf_16. No ECO round changes
+  it; the leaf must be split at the tree stage.
+
+The own checks on the final netlist pass: scan shift through all 8 chains
+(963, 963, 963, 962, 963, 963, 350 and 350 flops), the four-state check, the
+outline (43.18 %, aspect 2.4988) and ``make spef-nets`` on sign-off's ss
+SPEF.

@@ -16,53 +16,55 @@ the design review in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off run of route-5, the base
-outline rebuilt with a fix at the cause of each of route-4's misses, ends
-SIGNOFF FAIL: the ECO stage, new in the chain to the GDS, left 35 pix_clk
-trunk nets open, and the routing, DRC, LVS and parasitics checks fail on them
-(`runs/route5.rst`). The table below gives that run. Every miss stands in
-`signoff/pending` with its figure. Figures name the run that gave them
-(records in `runs/`). From route-3 on, timing is sign-off's, on parasitics
-extracted from the routed layout, in every mode at ss, tt and ff.
+Neither revision is signed off. Both are laid out from the same scan netlist
+to a GDS that passes routing, DRC, LVS and antenna, and each has a whole
+sign-off run; what stays open is listed in `signoff/pending` with its figure
+and cause. Figures name the run that gave them (records in `runs/`), and
+timing is sign-off's, on parasitics extracted from the routed layout, in
+every mode at ss, tt and ff.
 
-Route-6 builds the trunk without its double-width rule, since the opens came
-from the ECO's detailed route of nets with that rule, times hresetn's
-test-mode removal in the flow, balances the pix_clk leaves in the ECO on
-sign-off's extraction, and runs the ECO in three rounds, each on sign-off's
-extraction of the round before (`runs/route6.rst`). The whole sign-off run
-after its second round ends SIGNOFF OPEN: 27 checks pass, among them
-routing, DRC, LVS, antenna, parasitics, hold and removal in every mode, and
-three stand open in `signoff/pending`: setup (-0.190 ns at ss in func, two
-endpoints), clock-pin slew at tt (337 ps at the pix_rst_n synchronizer, 20
-pins) and electrical (20 slew pins and one capacitance pin at ss). The own
-clock report reads 3.821 ns of pix_clk insertion at ss (limit 3.8) and
-0.690 ns of skew. The third round and the strip outline's sign-off run were
-still running when this was written; the table below is still route-5's.
+- **Base outline, route-6** (`runs/route6.rst`): 27 checks pass; setup, electrical (slew) and clock-pin slew stand open. The run read SIGNOFF FAIL only on the pending capacitance row, which no longer matched and is removed; the own checks pass, the clock report included (3.788 ns, 0.657 ns).
+- **Strip outline, strip-2** (`runs/strip.rst`): 27 checks pass; setup, electrical and clocks failed before the strip's rows were written, and parasitics stands open on a tool item. The own clock report misses (4.125 ns, 1.110 ns); the other own checks pass.
 
-| Target | Limit | Measured | Run |
+Route-6 builds the pix_clk trunk without the double-width rule, whose nets
+the ECO's detailed route left open in route-5, times hresetn's test-mode
+removal in the flow, and runs the ECO in three rounds, each on sign-off's
+extraction of the round before, with a balance of the pix_clk leaves on
+those parasitics. The strip is finished from its second ECO round, since its
+third stopped in repair_timing (RSZ-0074).
+
+| Target | Limit | Base, route-6 | Strip, strip-2 |
 | --- | --- | --- | --- |
-| cells at synthesis | about 35,000 | 34,895 at K = 3 | route-5 (sign-off `size`) |
-| setup, every mode, ss and ff | 0 ns | -0.455 ns at ss in func, u_lattice, captured through an open trunk net; the AHB read path has 0.868 ns (-0.256 ns in route-4) | route-5 |
-| hold, every mode | 0 ns | -0.249 ns at ss, 5 endpoints; -0.200 ns at ff, 54 (scan paths) | route-5 |
-| removal, shift and capture | 0 ns | -0.123 ns at ss, hresetn to HRDATA | route-5 |
-| pix_clk insertion delay | 3.8 ns at most | 3.497 ns at ss, 1.948 at tt, 1.288 at ff | route-5, `make clock-report` |
-| pix_clk skew | 0.7 ns at most | 1.248 ns at ss (earliest sinks behind the open trunk nets) | route-5, `make clock-report` |
-| clock-pin slew at tt | 150 ps | 325 ps, 20 pins | route-5 |
-| port registers from the mean clock arrival | 0.5 ns | 0.702 ns, pix_clk input registers | route-5 |
-| global route overflow | 0 | 0 | route-5 |
-| router markers, DRC, LVS | clean | 0 router markers; DRC fails on 89 minimum-area shapes and LVS on 35 opens, all on trunk nets | route-5 |
-| antenna | clean | 1 net | route-5 |
-| slew and capacitance | Liberty and SDC limits | 9 slew and 2 capacitance misses at ss; no SRAM output over its limit | route-5 |
-| power, workload run, tt | none set | 83.5 mW (SRAMs at their Liberty and stated figures) | route-5 |
-| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.616 mV (0.42 %) | route-5 |
-| utilization, base outline | 42 % at 5:2 | 43.09 %, aspect 2.4988 | route-5, `make outline-report` |
-| die area (goal) | 7,200,000 um2 at most | 7,117,593 um2 | route-5 |
-| bench line cycles | 544 at most | 544 | route-5 (sign-off `goals`) |
-| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 on the synthesised and final netlists | route-5 |
-| line and branch coverage | 90 % | 3 of 3 items pass | route-5, CI |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 28 and 101 proved harmless in func mode | route-5, `tests/formal/run.sh` |
-| scan shift through all 8 chains, final netlist | pass | pass | route-5, `make scan-shift` |
-| no unknown control output after reset, final netlist | pass | pass | route-5, `make xcheck` |
+| cells at synthesis | about 35,000 | 34,886 | same netlist |
+| setup, every mode, ss and ff | 0 ns | -0.126 ns at ss in func, 2 endpoints (open) | -0.191 ns at ss in func, 11 endpoints (open) |
+| hold, every mode | 0 ns | met | met |
+| recovery and removal, every mode | 0 ns | met | met |
+| pix_clk insertion delay at ss | 3.8 ns at most | 3.788 ns (2.156 at tt, 1.441 at ff) | 4.125 ns (open) |
+| pix_clk skew at ss | 0.7 ns at most | 0.657 ns | 1.110 ns (open) |
+| clock-pin slew at tt | 150 ps | 337 ps at the pix_rst_n synchronizer, 20 pins (open) | 317.5 ps, 19 pins (open) |
+| port registers from the mean clock arrival | 0.5 ns | met | 0.833 ns (open) |
+| global route overflow | 0 | 0 | 0 |
+| router markers, routing, DRC, LVS | clean | clean | clean |
+| antenna | clean | clean | clean |
+| parasitics complete | every net | pass | HRDATA[21] read as partial at ss only (open, tool item); `make spef-nets` finds every net whole |
+| slew and capacitance | Liberty and SDC limits | 16 slew pins at ss (open), capacitance met | 8 slew pins and 1 capacitance pin at ss (open) |
+| power, workload run, tt | none set | 85.1 mW | 85.8 mW |
+| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.678 mV (0.43 %) | 6.126 mV (0.34 %) |
+| utilization | base 42 % at 5:2, strip 48 % | 43.18 %, aspect 2.4988 | 49.50 % (limit 48 +- 2) |
+| die area (goal) | base 7,200,000 um2, strip 6,232,863 um2 at most | 7,117,593 um2 | 6,232,863 um2 |
+| same logic and ports as the base scan netlist | `[frozen]` | n/a | pass |
+| pins against the base | north, south and west fixed, east in order | n/a | pass (`make pin-compare`) |
+| bench line cycles | 544 at most | 544 | 544 |
+| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 | 14 of 14; 20 of 20 |
+| line and branch coverage | 90 % | 98.8 % and 97.6 % | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 28 and 101 proved harmless in func mode | same RTL |
+| scan shift through all 8 chains, final netlist | pass | pass | pass |
+| no unknown control output after reset, final netlist | pass | pass | pass |
+
+The own checks (`make clock-report`, `scan-shift`, `xcheck`, `outline-report`,
+`spef-nets`, `pin-compare`) ran on each final database and netlist by hand in
+the working build, as `make signoff` runs them; `make signoff` itself, in its
+two-outline form, has not been run from a clean checkout.
 
 ## RTL freeze
 
@@ -82,29 +84,31 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
-modes, and the base outline taken to the GDS and its views. The flow places
-the pixel pins over the logic that takes them, a buffer beside every used
-SRAM pin, the AHB slave beside its pins, and a clone of each wide clock gate
-beside its registers; its wire RC is fitted to sign-off's extraction
-(`runs/layer_rc.rst`); and an ECO stage repairs the routed database on
-sign-off's own parasitics and routes again (`runs/eco.rst`). `make signoff`
-builds both outlines from the committed files and runs `signoff run` and the
-own checks on each. In this form it has not been run from a clean checkout:
-route-5's figures come from `make final` and `signoff run` in a working build.
+modes, and both outlines taken to the GDS and their hand-off views. The flow
+places the pixel pins over the logic that takes them, a buffer beside every
+used SRAM pin, the AHB slave beside its pins, and a clone of each wide clock
+gate beside its registers; its wire RC is fitted to sign-off's extraction
+(`runs/layer_rc.rst`); and the ECO repairs the routed database in rounds on
+sign-off's own parasitics, balances the pix_clk leaves on them, and routes
+again (`runs/eco.rst`, `runs/route6.rst`). The integration notes cover both
+revisions.
 
-In route-5's sign-off run the AHB read path has 0.868 ns to spare at ss
-where route-4 missed by 0.256 ns, no SRAM pin breaks its limits, the gated
-trees no longer break the clock-pin slew limit, and pix_clk insertion is
-3.497 ns at ss (3.841 in route-4). The run ends SIGNOFF FAIL because the
-ECO's antenna rounds left 35 pix_clk trunk nets open at the diodes they
-added. The open trunk segments carry no parasitics, and skew (1.248 ns),
-setup (-0.455 ns), hold (-0.249 ns on scan paths), port skew and clock slew
-are read through them. Each stands in `signoff/pending` with its figure, and
-the record gives the cause. The base is not signed off.
+Open, with three or more attempts behind each base class and the cause in
+`signoff/pending`:
 
-Not done: the sign-off runs of route-6 and of the strip outline, the clock
-and IR figures of the integration notes (which now cover both revisions),
-and release 1.0.
+- Base setup, -0.126 ns on two endpoints. The clock balance weakened the
+  root of a gated tree that launches them; it does not weigh setup slack.
+- Base slew at ss on nets that the router's antenna repair gave rows of
+  diodes, and clock-pin slew at tt on one spread leaf of the tree stage.
+- The strip's pix_clk tree: its trunk reaches the latest leaf at 4.09 ns
+  before any padding, so insertion, skew and port skew miss. The strip's
+  trunk has to be planned for its narrower spine.
+- The strip's third ECO round stops with RSZ-0074, and its ss extraction
+  reads one port net as partial (a tool item, with `make spef-nets` in its
+  place).
+
+Release 1.0 has not been made: the strip's clock has had one attempt of its
+own, not three.
 
 Known weaknesses:
 
@@ -117,10 +121,15 @@ Known weaknesses:
   Insertion delay and skew are judged as a whole by the clock report.
 - Route-5 holds 13,798 antenna diodes against 5,627 in route-4, 12,683 of
   them from the antenna repair after global route, and route-6's repair put
-  in 14,157. The standard cells grew to 0.549 mm2 (route-6 after detailed
-  route), so the strip core of 3,657.9 um, 7/8 of the base's width, stands at
-  about 49.4 %, inside the outline check's 48 +- 2 %; 48 % exactly would need
-  about 3,707 um from route-6's area.
+  in 14,157. The standard cells take 0.5526 mm2 in route-6, so the strip
+  core of 3,657.9 um, 7/8 of the base's width, stands at 49.50 % in strip-2,
+  inside the outline check's 48 +- 2 %; 48 % exactly would need about
+  3,709 um from route-6's area.
+- The router lays parts of the pix_clk trunk on met2 in the crowded spine,
+  although the flow asks for met3 and met4 on clock nets, and the tree stage
+  balances on estimates that put the trunk on met3. The ECO's balance makes
+  up for it in the base; routing the trunk first and holding it has not been
+  tried.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The hresetn budget (6 ns) is 3 ns tighter than the other AHB inputs, and
@@ -145,6 +154,7 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make trunk cts   # placed pix_clk trunk with cloned clock gates, leaf trees, repair at both corners
     make route       # global and detailed routing with antenna repair
     make eco         # repair on sign-off's own extraction of the routed database, incremental route
+                     # (eco2 and eco3: further rounds on the extraction of the round before)
     make final       # all of the above, then fill, final database, netlist and GDS
     make views       # abstract LEF, Liberty at ss, tt and ff, SPEF, netlists and mode SDCs for a top
     make power-sources   # regenerate the IR-drop feed points of the outline's sign-off configuration
@@ -154,6 +164,8 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make xcheck          # own check: no unknown control output after reset (Icarus)
     make outline-report  # own check: utilization and aspect, and the outline the area gives
     make pin-compare     # own check: the strip's pins against the base's (pin-compare-bad: its bad cases)
+    make spef-nets       # own check: every net of sign-off's ss SPEF joined through its resistors
+                         # (spef-nets-bad: its bad case)
     make picture         # layout picture (PICTURE_MODE=placement or routing)
 
 `views/` holds the abstract LEF and Liberty models that `make views` writes;
