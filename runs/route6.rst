@@ -371,6 +371,12 @@ The remaining misses, each in ``signoff/pending``:
   14 sinks spread over 560 x 680 um from one clkbuf_16. No ECO round changes
   it; the leaf must be split at the tree stage.
 
+The first sign-off run after the third round read SIGNOFF FAIL only on the
+pending capacitance row, which no longer matched anything. With that row
+removed, the second run ends ``SIGNOFF OPEN dpu (not signed off): 27 passed;
+open: slack, clocks, electrical``, and its figures are in
+``runs/signoff.csv``.
+
 The own checks on the final netlist pass: scan shift through all 8 chains
 (963, 963, 963, 962, 963, 963, 350 and 350 flops), the four-state check, the
 outline (43.18 %, aspect 2.4988) and ``make spef-nets`` on sign-off's ss

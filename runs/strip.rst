@@ -203,8 +203,10 @@ netlist. The pin comparison against the base's final DEF passes (103 north,
 
 The first run ended ``SIGNOFF FAIL dpu_strip (not signed off): 27 passed;
 failed: slack, clocks, electrical; open: parasitics``, because the strip's
-misses had no rows yet. Each now stands in ``signoff/pending``; the second
-run, with the rows, is in the README.
+misses had no rows yet. Each now stands in ``signoff/pending``, and the second run, with the rows,
+ends ``SIGNOFF OPEN dpu_strip (not signed off): 27 passed; open:
+parasitics, slack, clocks, electrical``. Its figures are in
+``runs/signoff.csv``.
 
 The strip's clock is its main miss. Its trunk reaches its latest leaf at
 4.09 ns before any delay cell, so neither the insertion limit nor the skew

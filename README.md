@@ -23,8 +23,8 @@ and cause. Figures name the run that gave them (records in `runs/`), and
 timing is sign-off's, on parasitics extracted from the routed layout, in
 every mode at ss, tt and ff.
 
-- **Base outline, route-6** (`runs/route6.rst`): 27 checks pass; setup, electrical (slew) and clock-pin slew stand open. The run read SIGNOFF FAIL only on the pending capacitance row, which no longer matched and is removed; the own checks pass, the clock report included (3.788 ns, 0.657 ns).
-- **Strip outline, strip-2** (`runs/strip.rst`): 27 checks pass; setup, electrical and clocks failed before the strip's rows were written, and parasitics stands open on a tool item. The own clock report misses (4.125 ns, 1.110 ns); the other own checks pass.
+- **Base outline, route-6** (`runs/route6.rst`): `SIGNOFF OPEN dpu (not signed off): 27 passed; open: slack, clocks, electrical`. The own checks pass, the clock report included (3.788 ns of pix_clk insertion and 0.657 ns of skew at ss).
+- **Strip outline, strip-2** (`runs/strip.rst`): `SIGNOFF OPEN dpu_strip (not signed off): 27 passed; open: parasitics, slack, clocks, electrical`. The own clock report misses (4.125 ns of insertion, 1.110 ns of skew at ss); scan shift, xcheck, outline, spef-nets and pin-compare pass.
 
 Route-6 builds the pix_clk trunk without the double-width rule, whose nets
 the ECO's detailed route left open in route-5, times hresetn's test-mode
