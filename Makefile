@@ -272,13 +272,60 @@ eco3: eco2
 	    [ $$status -eq 3 ] || break; echo "eco3: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO3_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_4_eco.odb)
 
-# The strip's third round stopped in repair_timing with RSZ-0074 (the global
-# route of net _21041_ reaches one of its two pins, strip-2), so the strip
-# is finished from its second round until that is mended.
-ECO_LAST_base = eco3
-ECO_LAST_strip = eco2
+# The clock round (flow/eco_clock.tcl) comes last, on sign-off's extraction
+# of the last repair round: it moves the clock of the worst setup paths,
+# splits spread clock leaves and repairs slew and capacitance, with no clock
+# balance and no setup or hold repair after it. In the strip every repair round after the second stops in
+# repair_timing with RSZ-0074 (the global route of net _21041_ reaches one
+# of its pins): its third round in strip-2, and a repair round after its
+# clock round. So each outline names the repair round that the clock round
+# follows, and the strip ends with the clock round.
+ECO_REPAIR_LAST_base = eco3
+ECO_REPAIR_LAST_strip = eco2
 ECO_RESULT_eco2 = 5_3_eco
 ECO_RESULT_eco3 = 5_4_eco
+ECO_RESULT_eco4 = 5_5_eco
+ECO4_INPUT = $(ECO_RESULT_$(ECO_REPAIR_LAST_$(OUTLINE)))
+ECO4_DIR = $(RESULTS_DIR)/eco4
+ECO4_SPEF_DIR = $(RESULTS_DIR)/eco4_parasitics/parasitics
+# A leaf with a clock pin over this slew at ss is split (the limit is 150 ps
+# at tt, and the slew at ss was 1.6 times that at tt on route-6's leaves);
+# its parts span at most ECO_LEAF_SPAN um. A net with a pin over the SDC's
+# slew limit at ss gets a stronger driver that brings it within
+# ECO_SLEW_LIMIT.
+ECO_LEAF_SLEW = 0.22
+ECO_LEAF_SPAN = 200
+ECO_SLEW_LIMIT = 1.4
+# A diode on such a net farther than this (um) from every other pin of the
+# net is moved beside the nearest one.
+ECO_DIODE_REACH = 500
+# The clock round's skew swaps keep the pix_clk register skew at ss within
+# this (sign-off's limit is 0.7 ns) unless it was wider already, and hold at
+# both corners no worse than this unless it was worse already.
+ECO_SKEW_LIMIT = 0.65
+ECO_HOLD_FLOOR = 0.05
+# The swaps go on until setup at ss has this margin in the round's own view.
+ECO_SETUP_MARGIN = 0.03
+ECO4_VARS = ECO4_INPUT ECO_LEAF_SLEW ECO_LEAF_SPAN ECO_SLEW_LIMIT ECO_DIODE_REACH ECO_SKEW_LIMIT ECO_HOLD_FLOOR ECO_SETUP_MARGIN
+export ECO_LEAF_SLEW ECO_LEAF_SPAN ECO_SLEW_LIMIT ECO_DIODE_REACH ECO_SKEW_LIMIT ECO_HOLD_FLOOR ECO_SETUP_MARGIN
+.PHONY: eco4
+
+eco4: $(ECO_REPAIR_LAST_$(OUTLINE))
+	$(call stage,eco4_parasitics,$(RESULTS_DIR)/$(ECO4_INPUT).odb $(SIGNOFF_CONFIG),$(ECO4_SPEF_DIR)/ss_100C_1v60.spef,OUTLINE ECO4_INPUT,\
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(ECO4_INPUT) -j 3 --out $(RESULTS_DIR)/eco4_parasitics \
+	  && ls $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef)
+	$(call stage,eco4,$(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef \
+	  $(SDC_FILES) flow/eco_clock.tcl flow/eco_route.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_5_eco.odb,$(ROUTE_VARS) $(ECO4_VARS),\
+	  mkdir -p $(ECO4_DIR) && cp $(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_DIR)/5_route.odb && \
+	  export RESULTS_DIR=$(ECO4_DIR) REPORT_DIR=$(ECO4_DIR)/reports ECO_SPEF_DIR=$(ECO4_SPEF_DIR) && \
+	  status=1; $(OPENROAD) flow/eco_clock.tcl && cp $(ECO4_DIR)/5_2_eco_grt.odb $(ECO4_DIR)/5_2_eco_try.odb && \
+	  for attempt in 1 2 3 4 5 6; do \
+	    ECO_ROUTE_ODB=$(ECO4_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || break; echo "eco4: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
+	  cp $(ECO4_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_5_eco.odb)
+
+ECO_LAST_base = eco4
+ECO_LAST_strip = eco4
 FINAL_INPUT = $(RESULTS_DIR)/$(ECO_RESULT_$(ECO_LAST_$(OUTLINE))).odb
 export FINAL_INPUT
 

@@ -2,7 +2,12 @@
 # Builds each outline from the committed files and signs it off.
 set -u
 cd "$(dirname "$0")/.."
-threads=${NUM_THREADS:-8}
+# Each outline is built with the thread count that its stage stamps were
+# made with (8 for the base, 6 for the strip), since the count is part of
+# each stage's command and another count would build the outline again.
+# NUM_THREADS sets one count for both.
+threads_base=${NUM_THREADS:-8}
+threads_strip=${NUM_THREADS:-6}
 outlines=${OUTLINES:-base strip}
 pending=signoff/pending
 passed=""
@@ -45,6 +50,8 @@ step() {
 }
 
 for outline in $outlines; do
+  threads=threads_$outline
+  threads=${!threads}
   results=build/flow/$outline
   name=dpu$([ "$outline" = strip ] && echo _strip)
   config=signoff/$name.toml
@@ -62,7 +69,7 @@ for outline in $outlines; do
   # SIGN-OFF
   step $outline:power_sources openroad -no_init -no_splash -exit -python scripts/power_sources.py \
     $results/1_floorplan.odb $config --check
-  signoff run $config 2>&1 | tee build/signoff_own/$outline/signoff.log
+  signoff run $config -j $threads --record 2>&1 | tee build/signoff_own/$outline/signoff.log
   verdicts="$verdicts $name:$(tail -n 1 build/signoff_own/$outline/signoff.log | tr ' ' '_')"
 
   # OWN CHECKS
