@@ -5,9 +5,10 @@ cd "$(dirname "$0")/.."
 # Each outline is built with the thread count that its stage stamps were
 # made with (8 for the base, 6 for the strip), since the count is part of
 # each stage's command and another count would build the outline again.
-# NUM_THREADS sets one count for both.
-threads_base=${NUM_THREADS:-8}
-threads_strip=${NUM_THREADS:-6}
+# SIGNOFF_THREADS sets one count for both. NUM_THREADS is not read: make
+# exports its own default of 4 to this script.
+threads_base=${SIGNOFF_THREADS:-8}
+threads_strip=${SIGNOFF_THREADS:-6}
 outlines=${OUTLINES:-base strip}
 pending=signoff/pending
 passed=""
