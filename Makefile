@@ -357,8 +357,11 @@ outline-report:
 
 # SIGN-OFF
 .PHONY: signoff power-sources
+# make exports its variables, with the base's values, to the script; the
+# strip's build must not take the base's netlist or tree database from them
+# (the variables that the Makefile sets with ?=).
 signoff:
-	bash scripts/signoff.sh
+	env -u NETLIST -u CTS_ODB -u OUTLINE -u NUM_THREADS -u SDC -u RTL_FILES bash scripts/signoff.sh
 
 power-sources: floorplan
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(RESULTS_DIR)/1_floorplan.odb $(SIGNOFF_CONFIG)
