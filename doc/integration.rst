@@ -16,13 +16,14 @@ specification, and the ports and registers in the interface.
 Status
 ------
 
-The sign-off state of each revision is given in the README, section Targets
-and results. These notes describe the block as laid out and claim no
-sign-off for either revision. Measured figures name the run they come from:
-route-6 after its third ECO round for the base, strip-2 for the strip. Note
-that the strip's pix_clk tree misses its limits (4.125 ns of insertion and
-1.110 ns of skew at ss in strip-2), so its port registers are not yet within
-0.5 ns of the mean that the budgets count from.
+The sign-off state of each revision is given in the README, sections Targets
+and results and Release 1.0: the base is signed off, the strip is not.
+Measured figures name the run they come from: route-6c (route-6 after its
+repair rounds and the clock round) for the base, strip-2c for the strip,
+both from the release run of ``make signoff``. Note that the strip's pix_clk
+tree misses its limits (4.128 ns of insertion and 1.112 ns of skew at ss in
+strip-2c), so one of its port registers is 0.830 ns from the mean that the
+budgets count from, not within 0.5 ns.
 
 Outlines
 --------
@@ -171,32 +172,32 @@ against the figures below.
 
    * - Clock
      - Corner
-     - base, route-6 (ns)
-     - strip, strip-2 (ns)
+     - base, route-6c (ns)
+     - strip, strip-2c (ns)
    * - pix_clk
      - ss_100C_1v60
-     - 3.456
-     - 3.707
+     - 3.450
+     - 3.704
    * - pix_clk
      - tt_025C_1v80
-     - 1.928
-     - 2.076
+     - 1.925
+     - 2.074
    * - pix_clk
      - ff_n40C_1v95
-     - 1.265
-     - 1.358
+     - 1.263
+     - 1.357
    * - hclk
      - ss_100C_1v60
-     - 3.312
-     - 3.336
+     - 3.295
+     - 3.331
    * - hclk
      - tt_025C_1v80
-     - 1.826
-     - 1.831
+     - 1.819
+     - 1.828
    * - hclk
      - ff_n40C_1v95
-     - 1.194
-     - 1.197
+     - 1.191
+     - 1.196
 
 The figures come from ``make clock-report`` (``scripts/clock_report.tcl``) on
 the final database and sign-off's extracted parasitics, as ``make signoff``
@@ -395,12 +396,12 @@ adds to it, and the chip budget must allow for it.
    * - Revision
      - Feed points, die x
      - Static drop, worst rail
-   * - base (route-6)
+   * - base (route-6c)
      - 0.80 and 4,199.46
-     - 7.678 mV (0.43 %)
-   * - strip (strip-2)
+     - 7.68 mV (0.43 %)
+   * - strip (strip-2c)
      - 0.80 and 3,677.36
-     - 6.126 mV (0.34 %)
+     - 6.13 mV (0.34 %)
 
 Timing models
 -------------

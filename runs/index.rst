@@ -163,6 +163,36 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers; routing, DRC, LVS and antenna pass
      - 561,800 (cells 502,000, taps 59,800)
      - 49.50 %
+   * - strip-3 (trial)
+     - strip-2's trunk, pix_clk clock gates without the tree builder's root buffer
+     - tree stage, stopped: latest leaf 4.180 ns on the estimate against 3.725 ns in strip-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - n/a
+   * - route-6c
+     - route-6 after its third repair round, and the clock round
+     - GDS and the release run of ``make signoff``
+     - +0.028 (sign-off)
+     - 0
+     - +0.049
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass; SIGNOFF PASS
+     - 552,800 (cells 492,600, taps 60,200)
+     - 43.19 %
+   * - strip-2c
+     - strip-2 after its second repair round, and the clock round
+     - GDS and the release run of ``make signoff``
+     - -0.099 (sign-off)
+     - -0.193 (6 endpoints)
+     - +0.062
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 562,000 (cells 502,200, taps 59,800)
+     - 49.50 %
 
 Records:
 
@@ -178,7 +208,9 @@ Records:
 - ``route5.rst``: route-5, the closure run of the base outline, class by class.
 - ``route6.rst``: route-6, the trunk without its rule, where the trunk's wire goes, the ECO's clock balance in three rounds, and the sign-off runs.
 - ``strip.rst``: the strip outline's runs, strip-1 and strip-2, with its sign-off.
+- ``clock_round.rst``: where the last misses of route-6 and strip-2 came from, the tree-stage trial for the strip (strip-3), and the clock round in its versions.
+- ``release.rst``: the release run of ``make signoff`` for both outlines (route-6c, strip-2c).
 
-The placement density of route-6 is ``base_place.png`` and its routed signal
-wires are ``base_route.png``; strip-2's are ``strip_place.png`` and
-``strip_route.png``.
+The placement density of route-6 is ``base_place.png`` and the routed signal
+wires of route-6c are ``base_route.png``; strip-2's placement is
+``strip_place.png``, and strip-2c's wires are ``strip_route.png``.

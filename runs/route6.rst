@@ -381,3 +381,10 @@ The own checks on the final netlist pass: scan shift through all 8 chains
 (963, 963, 963, 962, 963, 963, 350 and 350 flops), the four-state check, the
 outline (43.18 %, aspect 2.4988) and ``make spef-nets`` on sign-off's ss
 SPEF.
+
+After route-6
+-------------
+
+The three remaining misses were closed by a clock round after the third
+repair round (``runs/clock_round.rst``). The result, route-6c, is signed off
+in the release run (``runs/release.rst``): ``SIGNOFF PASS dpu``.

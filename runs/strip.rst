@@ -216,3 +216,12 @@ narrower spine; its runs so far have used the base's trunk settings.
 
 The placement density is ``strip_place.png`` and the routed signal wires are
 ``strip_route.png``.
+
+After strip-2
+-------------
+
+A tree-stage trial without the gates' root buffers (strip-3) was stopped at
+the tree stage, and a clock round followed strip-2's second repair round
+(``runs/clock_round.rst``). The result, strip-2c, met slew, capacitance and
+clock-pin slew and brought setup to -0.099 ns; its pix_clk tree still misses
+(``runs/release.rst``).

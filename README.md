@@ -16,41 +16,43 @@ the design review in `doc/design_review.rst`.
 
 ## Targets and results
 
-Neither revision is signed off. Both are laid out from the same scan netlist
-to a GDS that passes routing, DRC, LVS and antenna, and each has a whole
-sign-off run; what stays open is listed in `signoff/pending` with its figure
-and cause. Figures name the run that gave them (records in `runs/`), and
-timing is sign-off's, on parasitics extracted from the routed layout, in
-every mode at ss, tt and ff.
+Release 1.0 (tag `v1.0`) ships both revisions, laid out from the same scan
+netlist to a GDS that passes routing, DRC, LVS and antenna. The base outline
+is signed off: `make signoff` from a clean checkout of commit aeded0d ends
+`SIGNOFF PASS dpu`, and every own check passes. The strip outline is not
+signed off: it ends `SIGNOFF OPEN dpu_strip`, with setup, its pix_clk tree and
+one tool item open, each in `signoff/pending` with its figure, its cause and
+the attempts behind it. The run is recorded in `runs/release.rst` and its
+figures in `runs/signoff.csv`. Timing is sign-off's, on parasitics extracted
+from the routed layout, in every mode at ss, tt and ff.
 
-- **Base outline, route-6** (`runs/route6.rst`): `SIGNOFF OPEN dpu (not signed off): 27 passed; open: slack, clocks, electrical`. The own checks pass, the clock report included (3.788 ns of pix_clk insertion and 0.657 ns of skew at ss).
-- **Strip outline, strip-2** (`runs/strip.rst`): `SIGNOFF OPEN dpu_strip (not signed off): 27 passed; open: parasitics, slack, clocks, electrical`. The own clock report misses (4.125 ns of insertion, 1.110 ns of skew at ss); scan shift, xcheck, outline, spef-nets and pin-compare pass.
+- **Base outline, route-6c** (`runs/route6.rst`, `runs/clock_round.rst`): `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks pass: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
+- **Strip outline, strip-2c** (`runs/strip.rst`, `runs/clock_round.rst`): `SIGNOFF OPEN dpu_strip (not signed off): 28 passed; open: parasitics, slack, clocks`. The own clock report misses (4.128 ns of insertion, 1.112 ns of skew at ss); scan shift, xcheck, outline, spef-nets and pin-compare pass.
 
-Route-6 builds the pix_clk trunk without the double-width rule, whose nets
-the ECO's detailed route left open in route-5, times hresetn's test-mode
-removal in the flow, and runs the ECO in three rounds, each on sign-off's
-extraction of the round before, with a balance of the pix_clk leaves on
-those parasitics. The strip is finished from its second ECO round, since its
-third stopped in repair_timing (RSZ-0074).
+Route-6c is route-6 after its three repair rounds and a clock round
+(`flow/eco_clock.tcl`, `make eco4`), which moves the clock of the worst
+setup paths, splits the clock leaf of the pixel-reset synchronizer and mends
+the last slew nets, all on sign-off's parasitics. Strip-2c is strip-2 after
+its two repair rounds and the same clock round.
 
-| Target | Limit | Base, route-6 | Strip, strip-2 |
+| Target | Limit | Base, route-6c | Strip, strip-2c |
 | --- | --- | --- | --- |
 | cells at synthesis | about 35,000 | 34,886 | same netlist |
-| setup, every mode, ss and ff | 0 ns | -0.126 ns at ss in func, 2 endpoints (open) | -0.191 ns at ss in func, 11 endpoints (open) |
-| hold, every mode | 0 ns | met | met |
+| setup, every mode, ss and ff | 0 ns | +0.028 ns | -0.099 ns at ss in func, 6 endpoints (open) |
+| hold, every mode | 0 ns | +0.049 ns | +0.062 ns |
 | recovery and removal, every mode | 0 ns | met | met |
-| pix_clk insertion delay at ss | 3.8 ns at most | 3.788 ns (2.156 at tt, 1.441 at ff) | 4.125 ns (open) |
-| pix_clk skew at ss | 0.7 ns at most | 0.657 ns | 1.110 ns (open) |
-| clock-pin slew at tt | 150 ps | 337 ps at the pix_rst_n synchronizer, 20 pins (open) | 317.5 ps, 19 pins (open) |
-| port registers from the mean clock arrival | 0.5 ns | met | 0.833 ns (open) |
+| pix_clk insertion delay at ss | 3.8 ns at most | 3.779 ns (2.156 at tt, 1.441 at ff) | 4.128 ns (open) |
+| pix_clk skew at ss | 0.7 ns at most | 0.649 ns | 1.112 ns (open) |
+| clock-pin slew at tt | 150 ps | 140 ps | 133 ps |
+| port registers from the mean clock arrival | 0.5 ns | 0.445 ns | 0.830 ns, 1 of 187 (open) |
 | global route overflow | 0 | 0 | 0 |
 | router markers, routing, DRC, LVS | clean | clean | clean |
 | antenna | clean | clean | clean |
 | parasitics complete | every net | pass | HRDATA[21] read as partial at ss only (open, tool item); `make spef-nets` finds every net whole |
-| slew and capacitance | Liberty and SDC limits | 16 slew pins at ss (open), capacitance met | 8 slew pins and 1 capacitance pin at ss (open) |
-| power, workload run, tt | none set | 85.1 mW | 85.8 mW |
-| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.678 mV (0.43 %) | 6.126 mV (0.34 %) |
-| utilization | base 42 % at 5:2, strip 48 % | 43.18 %, aspect 2.4988 | 49.50 % (limit 48 +- 2) |
+| slew and capacitance | Liberty and SDC limits | met | met |
+| power, workload run, tt | none set | 85.12 mW | 85.86 mW |
+| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.68 mV (0.43 %) | 6.13 mV (0.34 %) |
+| utilization | base 42 % at 5:2, strip 48 % | 43.19 %, aspect 2.4988 | 49.50 % (limit 48 +- 2) |
 | die area (goal) | base 7,200,000 um2, strip 6,232,863 um2 at most | 7,117,593 um2 | 6,232,863 um2 |
 | same logic and ports as the base scan netlist | `[frozen]` | n/a | pass |
 | pins against the base | north, south and west fixed, east in order | n/a | pass (`make pin-compare`) |
@@ -61,10 +63,32 @@ third stopped in repair_timing (RSZ-0074).
 | scan shift through all 8 chains, final netlist | pass | pass | pass |
 | no unknown control output after reset, final netlist | pass | pass | pass |
 
-The own checks (`make clock-report`, `scan-shift`, `xcheck`, `outline-report`,
-`spef-nets`, `pin-compare`) ran on each final database and netlist by hand in
-the working build, as `make signoff` runs them; `make signoff` itself, in its
-two-outline form, has not been run from a clean checkout.
+`make signoff` ran with `build/` linked to the stage cache of the working
+build, so every stage was up to date and no layout stage ran again; an empty
+build folder builds both outlines again, which was not run for this release.
+In that run the base's scan-shift step could not build its model, because
+the two outlines' runs, started side by side, shared its folder; the same
+make target run alone from the checkout passes for both netlists
+(`runs/release.rst`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds:
+
+- the RTL (frozen at 010fe90), the bit-exact model, the testbench and the
+  constraints of the func, shift and capture modes;
+- the flow that builds both outlines from the committed files (`make final
+  OUTLINE=base` and `OUTLINE=strip`), with the repair rounds and the clock
+  round on sign-off's parasitics;
+- the hand-off views of both revisions (`views/base`, `views/strip`: abstract
+  LEF and Liberty at ss, tt and ff, generated by `make views`), and the
+  integration notes (`doc/integration.rst`);
+- the sign-off configurations, the pending list and the release run's record.
+
+The base revision is signed off. The strip revision is not: its setup
+(-0.099 ns), its pix_clk insertion, skew and port skew, and the tool item on
+HRDATA[21] stay open, each after three attempts (`runs/release.rst`), and a
+top that takes the strip must allow for its clock figures.
 
 ## RTL freeze
 
@@ -84,31 +108,28 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
-modes, and both outlines taken to the GDS and their hand-off views. The flow
-places the pixel pins over the logic that takes them, a buffer beside every
-used SRAM pin, the AHB slave beside its pins, and a clone of each wide clock
-gate beside its registers; its wire RC is fitted to sign-off's extraction
-(`runs/layer_rc.rst`); and the ECO repairs the routed database in rounds on
-sign-off's own parasitics, balances the pix_clk leaves on them, and routes
-again (`runs/eco.rst`, `runs/route6.rst`). The integration notes cover both
-revisions.
+modes, both outlines taken to the GDS with their hand-off views, and the
+sign-off of the base outline. The flow places the pixel pins over the logic
+that takes them, a buffer beside every used SRAM pin, the AHB slave beside
+its pins, and a clone of each wide clock gate beside its registers; its wire
+RC is fitted to sign-off's extraction (`runs/layer_rc.rst`); the ECO repairs
+the routed database in rounds on sign-off's own parasitics, balances the
+pix_clk leaves on them and routes again (`runs/eco.rst`, `runs/route6.rst`);
+and a last clock round sets the skew of the worst setup paths, splits spread
+clock leaves and mends slew nets (`runs/clock_round.rst`). The integration
+notes cover both revisions.
 
-Open, with three or more attempts behind each base class and the cause in
+Open, in the strip only, each with its figure, cause and attempts in
 `signoff/pending`:
 
-- Base setup, -0.126 ns on two endpoints. The clock balance weakened the
-  root of a gated tree that launches them; it does not weigh setup slack.
-- Base slew at ss on nets that the router's antenna repair gave rows of
-  diodes, and clock-pin slew at tt on one spread leaf of the tree stage.
-- The strip's pix_clk tree: its trunk reaches the latest leaf at 4.09 ns
-  before any padding, so insertion, skew and port skew miss. The strip's
-  trunk has to be planned for its narrower spine.
-- The strip's third ECO round stops with RSZ-0074, and its ss extraction
-  reads one port net as partial (a tool item, with `make spef-nets` in its
-  place).
-
-Release 1.0 has not been made: the strip's clock has had one attempt of its
-own, not three.
+- Setup, -0.099 ns on 6 endpoints. No repair round can follow the clock
+  round in the strip: every one after the second stops in repair_timing with
+  RSZ-0074 on one net.
+- The pix_clk tree: insertion 4.128 ns, skew 1.112 ns and port skew 0.830 ns
+  at ss. The gated trees in the spine sit behind trunk nets that the router
+  lays up to 2.3 times their pins' box.
+- The ss extraction reads one port net as partial, a tool item, with
+  `make spef-nets` in its place.
 
 Known weaknesses:
 
@@ -116,24 +137,32 @@ Known weaknesses:
   unreachable by a probe and a one-off proof, and 28 and 101 are proved
   harmless in func mode by `tests/formal/run.sh`. In test mode mutant 101
   changes the outputs, and no test covers that.
+- The base meets setup by 0.028 ns and pix_clk insertion by 0.021 ns at ss,
+  so little is left for a change to the layout.
+- The clock round judges its own edits with no wire on the nets it changes,
+  so their effect shows only in sign-off: two of its versions broke setup,
+  hold or the insertion limit there and were changed (`runs/clock_round.rst`).
+- The incremental router lays some rerouted nets several times longer than
+  their pins ask (2.2 mm for a 459 um net in route-6), and taking such nets
+  up and routing them again gave the same paths.
 - The trunk misses the plan's 2.0 ns budget at 50 of its 62 sinks, and 10 of
   64 leaf trees miss the 1.3 ns leaf budget, on the placement estimate.
   Insertion delay and skew are judged as a whole by the clock report.
-- Route-5 holds 13,798 antenna diodes against 5,627 in route-4, 12,683 of
-  them from the antenna repair after global route, and route-6's repair put
-  in 14,157. The standard cells take 0.5526 mm2 in route-6, so the strip
-  core of 3,657.9 um, 7/8 of the base's width, stands at 49.50 % in strip-2,
-  inside the outline check's 48 +- 2 %; 48 % exactly would need about
-  3,709 um from route-6's area.
+- Route-6 holds 14,157 antenna diodes from the router's repair. The standard
+  cells take 0.5526 mm2 in route-6, so the strip core of 3,657.9 um, 7/8 of
+  the base's width, stands at 49.50 %, inside the outline check's 48 +- 2 %;
+  48 % exactly would need about 3,709 um.
 - The router lays parts of the pix_clk trunk on met2 in the crowded spine,
   although the flow asks for met3 and met4 on clock nets, and the tree stage
-  balances on estimates that put the trunk on met3. The ECO's balance makes
-  up for it in the base; routing the trunk first and holding it has not been
-  tried.
+  balances on estimates that put the trunk on met3. Routing the trunk first
+  and holding it has not been tried.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The hresetn budget (6 ns) is 3 ns tighter than the other AHB inputs, and
   the integration notes state it as a requirement on the reset controller.
+- The base is built with 8 threads and the strip with 6. `make signoff` keeps
+  those counts, since a stage's stamp covers its command; another count
+  (`SIGNOFF_THREADS`) builds the outlines again.
 
 ## Tools
 
@@ -148,13 +177,14 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make ci          # the test command: bench and mutants, model tests, case check, reset-mutant
                      # proofs, synthesis and global placement, early sign-off, floorplan and pin checks
     make signoff     # both outlines from the committed files, then `signoff run` and the own checks
-                     # (OUTLINES="base" for one)
+                     # (OUTLINES=base in the environment for one; 8 threads for the base, 6 for the strip)
     make place       # synthesis through detailed placement (NUM_THREADS, default 4; OUTLINE=base or strip)
     make early       # signoff --early on the placed database
     make trunk cts   # placed pix_clk trunk with cloned clock gates, leaf trees, repair at both corners
     make route       # global and detailed routing with antenna repair
     make eco         # repair on sign-off's own extraction of the routed database, incremental route
                      # (eco2 and eco3: further rounds on the extraction of the round before)
+    make eco4        # the clock round: skew of the worst setup paths, spread leaves, slew nets
     make final       # all of the above, then fill, final database, netlist and GDS
     make views       # abstract LEF, Liberty at ss, tt and ff, SPEF, netlists and mode SDCs for a top
     make power-sources   # regenerate the IR-drop feed points of the outline's sign-off configuration
