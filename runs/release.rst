@@ -77,6 +77,17 @@ from the same checkout, passes (963, 963, 963, 962, 963, 963, 350 and 350
 flops), and so does the strip's, run alone again. ``make signoff`` runs the
 outlines one after the other, where the folder is not shared.
 
+The base was then signed off once more on its own, ``OUTLINES=base make
+signoff`` from a clean checkout of commit 104e3bd (the commit that records
+the runs above; the flow is that of aeded0d). Every stage was up to date
+again. It ended ``SIGNOFF PASS dpu: 30 passed; not applicable: frozen,
+levels, faults, record`` with the same figures to the last digit, and its
+own checks all passed, scan shift included::
+
+    own checks passed: base:power_sources base:clock_report base:scan_shift base:xcheck base:outline base:spef_nets
+    own checks open (signoff/pending): none
+    own checks failed: none
+
 Figures
 -------
 

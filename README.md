@@ -19,7 +19,8 @@ the design review in `doc/design_review.rst`.
 Release 1.0 (tag `v1.0`) ships both revisions, laid out from the same scan
 netlist to a GDS that passes routing, DRC, LVS and antenna. The base outline
 is signed off: `make signoff` from a clean checkout of commit aeded0d ends
-`SIGNOFF PASS dpu`, and every own check passes. The strip outline is not
+`SIGNOFF PASS dpu`, and every own check passes in the base's own run from
+104e3bd. The strip outline is not
 signed off: it ends `SIGNOFF OPEN dpu_strip`, with setup, its pix_clk tree and
 one tool item open, each in `signoff/pending` with its figure, its cause and
 the attempts behind it. The run is recorded in `runs/release.rst` and its
@@ -67,9 +68,10 @@ its two repair rounds and the same clock round.
 build, so every stage was up to date and no layout stage ran again; an empty
 build folder builds both outlines again, which was not run for this release.
 In that run the base's scan-shift step could not build its model, because
-the two outlines' runs, started side by side, shared its folder; the same
-make target run alone from the checkout passes for both netlists
-(`runs/release.rst`).
+the two outlines' runs, started side by side, shared its folder. The base
+was then signed off again on its own, `OUTLINES=base make signoff` from a
+clean checkout of 104e3bd: `SIGNOFF PASS dpu` with the same figures, and
+every own check passed, scan shift included (`runs/release.rst`).
 
 ## Release 1.0
 
