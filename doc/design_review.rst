@@ -6,7 +6,9 @@ part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan against the requirements added DR-13 to DR-18. A later reading of the
 pixel pin plan against the requirements and the floorplan added DR-19, and a
-proof on the frozen RTL added DR-20. Each row gives the failing case, its
+proof on the frozen RTL added DR-20. The clock plan of the routed and held
+trunk, the flow's own hclk tree and the placed ``hresetn`` synchronizer was
+read against the requirements and the plan alone, which added DR-21 to DR-26. Each row gives the failing case, its
 severity, the fix now in the specification, and the bench run
 (``+test=NAME``), flow step or proof that covers it.
 
@@ -179,3 +181,68 @@ severity, the fix now in the specification, and the bench run
      - None in the frozen RTL. A later revision can drop the queue.
      - proof task ``queue`` in ``tests/formal/`` (spot window and
        partial-sum control, every input free)
+   * - DR-21
+     - The trunk budget of 2.0 ns from the pin to a tap cannot hold for the
+       spine's east taps. A clkbuf_16 stage that drives 1,100 um of met3 and
+       the next stage takes about 0.6 ns at ss, not the 0.5 ns/mm that the
+       budget assumed, and a tap 3.4 to 4.0 mm from the pin needs the root
+       and three repeaters: 2.2 to 2.4 ns, which leaves about 0.2 ns of the
+       3.8 ns insertion limit for the leaf's overrun and the routed wires.
+     - serious
+     - None yet. The built trunks take up to 2.294 ns (base) and 2.385 ns
+       (strip) at the tree stage, and the trunk report flags every tap over
+       2.0 ns. The leaves of the latest taps take 1.2 to 1.3 ns, so the
+       insertion limit still holds at the tree stage. Stages of 1,500 um
+       instead of 1,100 um were tried and made both outlines' latest leaf
+       0.1 ns later, since the paths bend round the macros.
+     - trunk report of the tree stage (over-budget flag), clock report at
+       sign-off (insertion delay at every corner)
+   * - DR-22
+     - The pin's net carries nine root buffers, which loads the clkbuf_8
+       that the constraints put on the clock ports with about 0.13 pF and
+       costs 0.26 ns at ss. No budget held that stage.
+     - serious
+     - The trunk planner counts the pin's stage at 0.022 ns for each root
+       buffer, against 0.04 ns whatever it drove before, and weighs a new
+       root against a longer first stage. Insertion counts from the pin,
+       with the constraints' driving cell, and the pin's stage is part of
+       the trunk budget.
+     - clock report at sign-off (insertion from the pin)
+   * - DR-23
+     - ``hresetn`` to the first stage of its pix_clk synchronizer has 3 ns
+       at ss under the 12 ns crossing bound, less the mean hclk arrival
+       (1.76 to 1.96 ns from the plan's hclk tree), the path and a setup
+       of 0.61 ns on sdfrtp_1. The same path is timed for hold at ff in
+       capture mode from pix_clk's mean, and when the first stage is padded
+       late of that mean, no delay cell meets both checks once the mean
+       hclk arrival passes about 1.6 ns.
+     - serious
+     - Both stages are placed beside the pin, and the first takes the reset through its own clkdlybuf4s18_1 on the port
+       net, which repair leaves alone. A flag from an hclk flop, as the
+       review proposed, changes the frozen RTL and was not taken.
+     - setup under the crossing bound and capture hold at ff at sign-off,
+       global route report (``u_cfg_sync.u_hclk_reset_sync.meta_q/D``)
+   * - DR-24
+     - About nine in ten hclk registers are gated. The ungated port
+       registers (read data, ready, response, ``irq``, address phase) had no
+       structure in the plan, and hung on the pin's buffers they would sit
+       about 0.6 ns ahead of the mean arrival, against 0.5 ns.
+     - serious
+     - hclk's leaves are balanced on its latest leaf like pix_clk's, so the
+       ungated leaves are padded to the gated ones.
+     - port-register skew of hclk at sign-off
+   * - DR-25
+     - The clock gate section placed each gate below a tap. A tap, a gate, a
+       root and the leaves take about 2.0 ns at ss, against the 1.3 ns leaf
+       budget.
+     - minor
+     - The text now gives the built form: each pix_clk gate and clone is a
+       trunk endpoint with no tap ahead of it.
+     - tree report of the tree stage (tap or gate to leaf)
+   * - DR-26
+     - The depth pins were said to be centred on the spine at y 544.2. The
+       36 pins from y 456.7 to 623.3 are centred at y 540.0.
+     - minor
+     - The text gives the span and its centre. The pins stay where they
+       are, since the strip outline keeps their order and spacing.
+     - floorplan check in CI (pin span)

@@ -771,15 +771,13 @@ Pin shapes are twice the layer's minimum width and 2 um long.
 - The pixel pins end at x 1,220 and the south and west pins are far from the
   strip, so the north, south and west pins keep their coordinates in the strip
   outline.
-- The depth pins are centred on the spine (centre at y 544.2) and keep their
-  order and spacing on the strip outline's east edge.
+- The depth pins lie within the spine (y 438.3 to 650.1), centred at
+  y 540.0, 4.2 um south of the spine's centre, and keep their order and
+  spacing on the strip outline's east edge.
 - The pixel input registers sit beside the spot window, below the pins.
 
 Clock tree
 ----------
-
-The tree is planned and not yet built. This section fixes its structure and
-budgets, and the figures in it are budgets, not results.
 
 ``pix_clk`` enters at the southwest corner, beside the clock generator, and
 must reach every sink within 3.8 ns with at most 0.7 ns of skew, macros
@@ -794,16 +792,23 @@ west of x 3,510, and no pix_clk sink goes into the strip.
 Structure
 ^^^^^^^^^
 
-- A root buffer sits at the ``pix_clk`` pin.
-- A repeated trunk runs on met3 and met4 with double width and double
-  spacing, north from the corner and east along the spine. The flow places
-  it with a script, not with clock_tree_synthesis.
+- The trunk is a repeated tree of clkbuf_16 stages placed by a script, not
+  by clock_tree_synthesis. It is grown from the pin one sink at a time,
+  farthest first, with at most 1,100 um of wire a stage, along the channels
+  beside the macros. The pin drives root buffers beside it, nine in both
+  outlines.
 - The trunk ends in taps. Each region of the table below is cut in two at
-  its median until a tap serves at most 250 registers within 700 um.
-- Leaf trees are built by clock_tree_synthesis on each tap net.
-- The macro clock pins hang on the register tree of their region, not on a
-  separate macro tree. The partial-sum macro has both clock pins in use, the
+  its median until a tap serves at most 250 registers within 700 um (450 um
+  in the strip outline). A tap is a clkbuf_16 at the centre of its registers.
+- A clock gate whose registers number more than 150 or spread over more than
+  400 um is cloned, one clone for each part, beside its registers, and each
+  clone joins the trunk as a tap does.
+- Leaf trees are built by clock_tree_synthesis on each tap net. Each macro
+  clock pin gets a leaf buffer of its own beside it, fed like the registers'
+  leaves of its region. The partial-sum macro has both clock pins in use, the
   32 x 512 macros only ``clk0``.
+- Every leaf that arrives early of the latest leaf gets delay cells ahead of
+  its driver, so the tree is balanced on the latest leaf.
 - The pixel input registers and the depth output registers share one tap
   depth, so that they sit within sign-off's 0.5 ns of the mean arrival. We aim
   at 0.35 ns.
@@ -840,10 +845,30 @@ Structure
    * - port registers from the mean arrival
      - 0.5 ns at most, aimed at 0.35 ns
 
-The trunk is timed on its placed form at the floorplan stage, before the
-leaves are built. Insertion delay and skew over all pix_clk sinks are
-measured by a project script at every corner, because sign-off counts only
-registers and the target includes the macros.
+The trunks as built take up to 2.29 ns (base) and 2.39 ns (strip) from the
+pin to their latest taps at the tree stage, over the trunk budget, since a
+clkbuf_16 stage on 1,100 um of met3 takes about 0.6 ns at ss. The leaves of
+those taps take 1.2 to 1.3 ns, which keeps the insertion delay within its
+limit at the tree stage.
+
+The trunk is timed on its placed form before the leaves are built. Insertion
+delay and skew over all pix_clk sinks are measured by a project script at
+every corner, because sign-off counts only registers and the target includes
+the macros.
+
+Clock routing
+^^^^^^^^^^^^^
+
+The tree is balanced on estimated wires, so the routed trunk must follow its
+estimate. In a full route of every net at once, the router's overflow passes
+laid trunk nets in the spine up to 2.3 times their pins' box, partly on met1
+and met2. The clock nets that drive no register (trunk, tap, tree and balance
+nets) are therefore routed first and alone, on met3 and met4. Each of their
+routes on those layers keeps one track of its own along its path while the
+other nets are routed, and the routes are held from then on. The cells on
+held nets are fixed through the repair that follows the global route. The
+leaf nets, which drive the register and macro clock pins, are routed with the
+other nets.
 
 hclk and clock gates
 ^^^^^^^^^^^^^^^^^^^^
@@ -851,21 +876,32 @@ hclk and clock gates
 ``hclk`` enters on the south edge at x 100. Its sinks are the AHB slave, its
 shadow and status registers and its two synchronizers. The flow moves them,
 with the logic that feeds them, into a box of 570 x 430 um at the southwest
-corner of the core after global placement, beside the AHB pins,
-so a tree by clock_tree_synthesis from the pin is enough. It has no insertion
-target, and its port registers are held to the same 0.5 ns from the mean
-arrival at sign-off.
+corner of the core after global placement, beside the AHB pins. Each hclk
+gate goes to the centre of its registers and is cloned for every 75 of them.
+Each gate drives a root buffer of its own, and the root a leaf for every 20
+or fewer of the gate's registers within 100 um. The loads of the pin's net go
+behind clkbuf_16 buffers beside the pin, three or fewer to each. ``hclk`` has
+no insertion target, and its port registers are held to the same 0.5 ns from
+the mean arrival at sign-off.
+
+``hresetn`` is an AHB-Lite input with the bus's 9 ns budget. Its pix_clk
+synchronizer is bounded at 12 ns, and the bound counts from the mean hclk
+arrival, so the mean hclk arrival, the path to the first stage and its setup
+must fit in 3 ns at ss. Both stages of that synchronizer are placed beside the
+pin, and the first takes the reset through a delay cell of its own on the
+port net. The port net's other load, the buffer ahead of the reset tree, also
+sits beside the pin. The delay cell is chosen for hold in capture mode, where
+the same path is timed at ff from pix_clk's mean arrival.
 
 Each clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind the clock-gate
 wrapper, with ``scan_en`` as its test enable. The gated groups are the shadow
 set and the status registers on hclk, and the front-end copy, back-end copy,
-snapshot, phasor port, CORDIC, lattice and scorer stages on pix_clk. Each gate
-heads a leaf tree below a tap, and its delay counts within the 1.3 ns
-leaf budget. A gate whose registers number more than 150 or spread over more
-than 400 um is cloned before the trunk is built, one clone for each part,
-beside its registers, and each clone joins the trunk. A single lattice or
-scorer gate spanned the spine, which gave a tree of 2.2 ns and 328 ps of
-clock-pin slew at tt (route-4). After the tree is built, the constraints are read again with
+snapshot, phasor port, CORDIC, lattice and scorer stages on pix_clk. A pix_clk
+gate and each of its clones is a trunk endpoint in its own right, with no tap
+ahead of it, and heads a leaf tree whose delay, the gate's included, counts
+within the 1.3 ns leaf budget. A single lattice or scorer gate spanned the spine, which gave a
+tree of 2.2 ns and 328 ps of clock-pin slew at tt (route-4), hence the
+clones. After the tree is built, the constraints are read again with
 propagated clocks.
 
 Power grid
