@@ -174,26 +174,3 @@ proc report_timing_summary { file } {
   report_design_area
   sta::redirect_file_end
 }
-
-# The incremental global router can stop with GRT-0183 (heap underflow) on
-# nets with a non-default rule, as antenna repair after detailed routing did
-# in one run. The trunk's rules are taken off for the script and put back.
-proc without_routing_rules { script } {
-  set saved {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" } {
-      lappend saved [list $net $rule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  set status [catch { uplevel 1 $script } result]
-  foreach entry $saved {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-  }
-  if { $status != 0 } {
-    error $result
-  }
-  return $result
-}

@@ -16,14 +16,10 @@ proc route_detail {} {
 route_detail
 
 # ANTENNAS
-# Rerouting can undo a repair, and each further round costs a detailed route.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Diodes go in with the first repair round's route (flow/antennas.tcl),
+# which follows in both outlines and starts a new session where the router
+# stops with DRT-1231.
 set antenna_nets [check_antennas -report_file $report_dir/drt_antennas.rpt]
-for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
-  without_routing_rules { repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 }
-  route_detail
-  set antenna_nets [check_antennas -report_file $report_dir/drt_antennas.rpt]
-}
 puts "antennas after detailed route: $antenna_nets nets"
 
 # CHECKS
@@ -43,5 +39,5 @@ if { $markers > 0 } {
   puts "FLOW-WARNING: $markers router markers, see $report_dir/5_route_drc.rpt"
 }
 if { $antenna_nets > 0 } {
-  puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/drt_antennas.rpt"
+  puts "$antenna_nets nets break the antenna rules before the repair rounds, see $report_dir/drt_antennas.rpt"
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/guides.tcl
+source $flow_dir/antennas.tcl
 
 read_db $::env(ECO_ROUTE_ODB)
 set ::clock_tree_built 1
@@ -50,10 +51,11 @@ proc route_detail {} {
 route_detail
 
 # ANTENNAS
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# A round routes only the nets of its diodes, a few minutes each. On the
+# strip's first route four rounds took 142 antenna nets to 4.
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
-  without_routing_rules { repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 }
+for { set round 1 } { $antenna_nets > 0 && $round <= 6 } { incr round } {
+  add_antenna_diodes $report_dir/eco_antennas.rpt
   route_detail
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 }

@@ -193,6 +193,26 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers; routing, DRC, LVS and antenna pass
      - 562,000 (cells 502,200, taps 59,800)
      - 49.50 %
+   * - route-7
+     - the scan netlist of 1.0, clock nets routed first and held
+     - detailed route, in its antenna rounds, when the run was stopped
+     - -0.454 (global route estimate)
+     - -3.037
+     - +0.034
+     - 0 (global route)
+     - 0 markers after the first route, 169 antenna nets
+     - not recorded
+     - not recorded
+   * - strip-4
+     - same netlist, strip outline, clock nets routed first and held
+     - first repair round, in its antenna rounds, when the run was stopped
+     - -0.165 (first round's view of sign-off's extraction)
+     - -54.4 (32 endpoints)
+     - -0.066
+     - 0 (global route)
+     - 0 router markers, 10 antenna nets after the detailed route
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -210,6 +230,8 @@ Records:
 - ``strip.rst``: the strip outline's runs, strip-1 and strip-2, with its sign-off.
 - ``clock_round.rst``: where the last misses of route-6 and strip-2 came from, the tree-stage trial for the strip (strip-3), and the clock round in its versions.
 - ``release.rst``: the release run of ``make signoff`` for both outlines (route-6c, strip-2c).
+- ``clock_route.rst``: the clock nets routed first and held, the trunk plan of nine roots, stale guides and RSZ-0074, and the hresetn synchronizer.
+- ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is

@@ -23,9 +23,17 @@ the design review in `doc/design_review.rst`.
 Release 1.1 is not made yet. Since 1.0 the flow routes the clock nets first
 and holds their routes, builds hclk's tree itself, places the hresetn
 synchronizer at its pin for the AHB inputs' 9 ns, and keeps route guides
-whole for the repair rounds (`runs/clock_route.rst`). Both outlines have been
-routed with it once; no repair round, extraction or sign-off has run on a
-database of this flow yet, so the figures below are still release 1.0's.
+whole for the repair rounds (`runs/clock_route.rst`). The clock plan as
+built is in the specification's clock tree section, and its review added
+DR-21 to DR-26. The first `make signoff` of this flow from an empty build
+(commit 3ae2e6f, `runs/release_run1.rst`) was in the strip's first repair
+round and the base's detailed route when this was written, and the end of
+its session stops it, so no verdict of it exists. On sign-off's extraction of the strip's
+detailed route, the latest unpadded pix_clk leaf is 3.529 ns (strip-2:
+4.045 ns). The detailed routes' antenna rounds each routed most of the design again
+and set the run's wall time (strip 10,170 s for the detailed route); the flow
+now places antenna diodes the way the repair rounds place cells, which has
+not yet run through a whole flow. The figures below are still release 1.0's.
 
 ## Targets and results
 
@@ -165,9 +173,11 @@ Known weaknesses:
 - The incremental router lays some rerouted nets several times longer than
   their pins ask (2.2 mm for a 459 um net in route-6), and taking such nets
   up and routing them again gave the same paths.
-- The trunk misses the plan's 2.0 ns budget at 50 of its 62 sinks, and 10 of
-  64 leaf trees miss the 1.3 ns leaf budget, on the placement estimate.
-  Insertion delay and skew are judged as a whole by the clock report.
+- The trunk misses the plan's 2.0 ns budget at 52 of its 65 sinks in the
+  base and 72 of 74 in the strip (up to 2.294 and 2.385 ns), and 9 and 4
+  leaf trees miss the 1.3 ns leaf budget, on the placement estimate of
+  `runs/release_run1.rst` (DR-21). Insertion delay and skew are judged as a
+  whole by the clock report.
 - Route-6 holds 14,157 antenna diodes from the router's repair. The standard
   cells take 0.5526 mm2 in route-6, so the strip core of 3,657.9 um, 7/8 of
   the base's width, stands at 49.50 %, inside the outline check's 48 +- 2 %;
@@ -175,16 +185,23 @@ Known weaknesses:
 - The global router's overflow passes laid trunk nets on met1 and met2 in
   the spine (up to 2.35 times their box). The flow now routes the clock nets
   that drive no register alone first and holds their routes (1.01 of their
-  box at global route), but whether the detailed router and the repair
-  rounds keep them has only been seen in the strip's detailed route, not yet
-  on extraction.
+  box at global route). On extraction this has been seen on the strip's
+  detailed route only (latest unpadded leaf 3.529 ns), not after the repair
+  rounds or at sign-off.
 - The strip's latest pix_clk leaf is 3.664 ns on the global route estimate,
   above the 3.5 ns set for starting detailed routing.
+- In the first empty-build run, every antenna round after a detailed route
+  (`repair_antennas`, then the router) routed most of the design again:
+  23,415 markers in the first iteration after 746 diodes in the strip, and
+  single workers of 38 minutes in its last iterations. The flow now places
+  the diodes itself and routes only their nets, in the repair rounds
+  (`flow/antennas.tcl`, about 4 minutes a round in trials), but that version
+  has not run through a whole flow (`runs/release_run1.rst`).
 - The hresetn synchronizer meets its 12 ns bound by +0.01 ns (strip trial)
   and +0.20 ns (base) at global route, and its capture-mode hold at ff was
   +0.022 ns in the base's tree stage.
-- `make signoff` now runs both outlines side by side; that version has not
-  run, and the empty-build release run has not run either.
+- `make signoff` runs both outlines side by side. Its first run from an
+  empty build was ended with the session before any sign-off step.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The base is built with 8 threads and the strip with 6. `make signoff` keeps
@@ -211,6 +228,7 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make route       # clock nets routed alone and held, global route with repair, detailed route
     make guide-check     # own check: every pin of a routed net inside its guides (guide-check-bad: its bad case)
     make eco         # repair on sign-off's own extraction of the routed database, incremental route
+                     # with antenna diodes (flow/antennas.tcl)
                      # (eco2 and eco3: further rounds on the extraction of the round before)
     make eco4        # the clock round: skew of the worst setup paths, spread leaves, slew nets
     make final       # all of the above, then fill, final database, netlist and GDS
