@@ -9,9 +9,12 @@ clock nets routed first and held (``runs/clock_route.rst``) to go past the
 detailed route. The next commit changed only the documents; the one after
 it changes where antenna diodes are placed (below).
 
-The run had not ended when this record was written. The session that
-started it ends every run after eight hours, and the stages that ended are
-listed below. No sign-off verdict came from this run.
+The run was stopped before any sign-off step. The strip's part ended in the
+antenna rounds of its first repair round, 4 h 55 min after the start, when a
+command meant to end trial processes matched its router too. The base's
+part was then stopped in the fourth route of its detailed route stage,
+since it could not end within the session and the antenna repair had been
+replaced (below). No sign-off verdict came from this run.
 
 Stage times
 -----------
@@ -49,14 +52,14 @@ From the stage logs (``done in``), in seconds:
      - 124
      - 121
    * - detailed route
-     - not ended (fourth route running after 4.5 hours)
+     - not ended (stopped in its fourth route after 4 h 40 min)
      - 10,170
    * - first repair round, extraction
      - not reached
      - 140
    * - first repair round
      - not reached
-     - not ended (antenna rounds of its route)
+     - not ended (stopped in the antenna rounds of its route)
 
 So the layout reaches the detailed route in 25 minutes, and the detailed
 route takes the rest.
@@ -90,8 +93,8 @@ cpu time equal to elapsed time, over 84 to 99 markers on met1 and met2:
 The strip's rounds found 142, 44, 13 and 10 nets (746, 336 and 119 diodes),
 and the stage ended with 10 antenna nets and 0 markers. The base's found 169,
 42 and 26 nets (847, 356 and 174 diodes), its second route took 59 minutes
-and its third 43 iterations, and its fourth was still running when this
-record was written. The repair rounds' own routing stage
+and its third 43 iterations, and its fourth was running when the run was
+stopped. The repair rounds' own routing stage
 runs the same antenna rounds.
 
 Two trials did not help:

@@ -26,9 +26,8 @@ synchronizer at its pin for the AHB inputs' 9 ns, and keeps route guides
 whole for the repair rounds (`runs/clock_route.rst`). The clock plan as
 built is in the specification's clock tree section, and its review added
 DR-21 to DR-26. The first `make signoff` of this flow from an empty build
-(commit 3ae2e6f, `runs/release_run1.rst`) was in the strip's first repair
-round and the base's detailed route when this was written, and the end of
-its session stops it, so no verdict of it exists. On sign-off's extraction of the strip's
+(commit 3ae2e6f, `runs/release_run1.rst`) was stopped in the strip's first
+repair round and the base's detailed route, so no verdict of it exists. On sign-off's extraction of the strip's
 detailed route, the latest unpadded pix_clk leaf is 3.529 ns (strip-2:
 4.045 ns). The detailed routes' antenna rounds each routed most of the design again
 and set the run's wall time (strip 10,170 s for the detailed route); the flow
@@ -201,7 +200,7 @@ Known weaknesses:
   and +0.20 ns (base) at global route, and its capture-mode hold at ff was
   +0.022 ns in the base's tree stage.
 - `make signoff` runs both outlines side by side. Its first run from an
-  empty build was ended with the session before any sign-off step.
+  empty build was stopped before any sign-off step.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The base is built with 8 threads and the strip with 6. `make signoff` keeps
