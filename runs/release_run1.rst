@@ -166,6 +166,17 @@ repair rounds' routing (``flow/eco_route.tcl``) places the diodes, up to six
 rounds of them, in every repair round and the clock round. That version has
 not run in a whole flow yet.
 
+One trial of the new ``flow/eco_route.tcl`` ran on the strip's first repair
+round input of this run (``5_2_eco_grt.odb``, with its extraction). Its route
+of the round's 2,447 nets stopped once with DRT-1231 on
+``shadow_wrap_table[54]/RESET_B``, as in the release run, and the second
+session took about 25 minutes to 0 markers, its tail in "guides tiles"
+iterations. The first antenna round then found 31 nets and placed 103
+diodes, and its route still stood at 337 markers in its 11th iteration after
+7 minutes when this record was written. So the repair rounds' own routes
+and the counted diodes in a dense round still cost tens of minutes, and the
+next empty-build run will show the whole.
+
 Clock figures
 -------------
 
