@@ -170,7 +170,7 @@ One trial of the new ``flow/eco_route.tcl`` ran on the strip's first repair
 round input of this run (``5_2_eco_grt.odb``, with its extraction). Its route
 of the round's 2,447 nets stopped once with DRT-1231 on
 ``shadow_wrap_table[54]/RESET_B``, as in the release run, and the second
-session took about 25 minutes to 0 markers, its tail in "guides tiles"
+session took about half an hour to 0 markers, its tail in "guides tiles"
 iterations. The first antenna round then found 31 nets and placed 103
 diodes, and its route still stood at 337 markers in its 11th iteration after
 7 minutes when this record was written. So the repair rounds' own routes
