@@ -15,30 +15,18 @@ set status_snapshot [get_pins {
 }]
 
 # HCLK TO PIX_CLK
-# The commit and snapshot requests, CTRL.ENABLE and hresetn enter pix_clk through two-flop synchronizers.
-# Bound the first stage instead of timing it, since the clocks are asynchronous.
+# The commit and snapshot requests, CTRL.ENABLE and hresetn enter pix_clk through two-flop
+# synchronizers. The mission clocks are asynchronous, so the first stage is bounded instead of timed.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to $pix_clk_synchronizers
-
-# The first stage may resolve either way, so a hold check on it means nothing.
-set_false_path -hold -from [get_clocks hclk] -to $pix_clk_synchronizers
 
 # The shadow set is held while the commit request is high and copied under the
 # synchronized request, so it only needs to settle within the synchronizer delay.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to $active_configuration
 
-# The shadow set does not change while the copy may take it.
-set_false_path -hold -from [get_clocks hclk] -to $active_configuration
-
 # PIX_CLK TO HCLK
 # The commit and snapshot acknowledges enter hclk through two-flop synchronizers.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $hclk_synchronizers
 
-# The first stage may resolve either way, so a hold check on it means nothing.
-set_false_path -hold -from [get_clocks pix_clk] -to $hclk_synchronizers
-
 # The snapshot is held while the acknowledge is asserted and copied under the
 # synchronized acknowledge, so it only needs to settle within the synchronizer delay.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $status_snapshot
-
-# The snapshot does not change while the hclk side may take it.
-set_false_path -hold -from [get_clocks pix_clk] -to $status_snapshot

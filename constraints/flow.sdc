@@ -21,6 +21,12 @@ source $constraints_dir/bus_reset_func.sdc
 source $constraints_dir/test_ports.sdc
 source $constraints_dir/crossings.sdc
 
+# HOLD ACROSS THE CLOCKS
+# Hold on the crossing paths is repaired as shift and capture time it, where both clocks
+# take the same tester edge. hresetn is timed from pix_clk in those modes (below), so its
+# hclk budget into the synchronizer gets no hold padding, which would eat into the bound.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins u_cfg_sync.u_hclk_reset_sync.meta_q*/D]
+
 # TEST CONTROLS ACROSS CLOCKS
 # The enables are static while either clock runs at speed, and each clock's budget
 # already covers its own registers, so the mixed pairs are not timed.

@@ -26,3 +26,4 @@ source $constraints_dir/bus_reset_func.sdc
 source $constraints_dir/test_ports.sdc
 source $constraints_dir/pix_reset_func.sdc
 source $constraints_dir/crossings.sdc
+source $constraints_dir/crossings_hold.sdc

@@ -25,4 +25,6 @@ source $constraints_dir/ahb.sdc
 source $constraints_dir/bus_reset_test.sdc
 source $constraints_dir/test_ports.sdc
 source $constraints_dir/pix_reset_test.sdc
-source $constraints_dir/crossings.sdc
+
+# CROSSINGS
+# Both tester clocks take the same edges, so the paths between them are timed in full, hold included.
