@@ -220,7 +220,8 @@ Each reset acts on its own domain:
 - ``pix_rst_n`` is asserted asynchronously, and the block synchronizes its
   release with two flops. While it is asserted the block holds
   ``pixel_ready`` and ``depth_valid`` low and loses the frame in progress. The
-  register slave keeps working.
+  register slave keeps working. The block gives no sign of a pix_clk reset,
+  so the system tells software of it.
 - ``hresetn`` follows the AHB-Lite rule. It is asserted asynchronously and
   must be released synchronously to hclk by the system's reset controller,
   because the block has no synchronizer on it. During the reset the slave
@@ -232,6 +233,10 @@ the active set returns to its reset values. After an ``hresetn`` it waits for
 STATUS.RESET_WAIT to read 0, writes the configuration, commits it and sets
 CTRL.ENABLE. The interface, section Resets, gives what each reset does at the
 ports and registers.
+
+Only a frame start ends a frame, so after the last frame of a run a commit
+completes at the sensor's next frame start, and STATUS.IDLE reads 0 until
+then. Software restarts the sensor before it waits for COMMIT_BUSY.
 
 Port budgets
 ------------

@@ -101,8 +101,9 @@ The slave takes an address phase when ``HSEL``, ``HREADY`` and ``HTRANS[1]``
 are high. Only 32-bit accesses are accepted (``HSIZE`` = 2). An OKAY response
 has no wait states, and read data is valid in the first data-phase cycle. An
 ERROR takes the two-cycle AHB-Lite response: ``HREADYOUT`` low with ``HRESP``
-high, then both high. A rejected write changes nothing, and an ERROR read
-returns zero. The slave answers ERROR to:
+high, then both high. Outside its own data phase the slave drives
+``HREADYOUT`` high and ``HRESP`` low. A rejected write changes nothing, and an
+ERROR read returns zero. The slave answers ERROR to:
 
 - an access with ``HSIZE`` other than 2;
 - an address outside the map below;
@@ -226,9 +227,15 @@ specification). Reads return the shadow value as written, before clamping.
 Status bits: COMMIT_BUSY is high from an accepted COMMIT until the request and
 acknowledge are both low again. SUSPECT, IDLE (ingest waiting with the pipeline
 disabled, and every result sent) and HYP_VALID come from the latest snapshot.
-RESET_WAIT is high after ``hresetn`` until the acknowledge reads low, which
-takes at least two hclk cycles (the synchronizer's depth). Until the first
-snapshot after ``hresetn`` arrives, STATUS reads its reset value 0x10.
+Only a frame start ends a frame, so after the last frame of a run a commit
+completes at the sensor's next frame start, and STATUS.IDLE reads 0 until
+then. Software restarts the sensor before it waits for COMMIT_BUSY.
+
+RESET_WAIT is high after ``hresetn`` until the acknowledge reads low. A read
+returns RESET_WAIT and COMMIT_BUSY as they are in its data phase, so
+RESET_WAIT reads 1 in at least the first two hclk cycles after ``hresetn``,
+and a write issued after it reads 0 is accepted. Until the first snapshot
+after ``hresetn`` arrives, STATUS reads its reset value 0x10.
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
@@ -397,13 +404,16 @@ Resets
        CTRL.ENABLE high. Hypotheses are not valid until a full frame has been
        scored.
      - The first snapshot shows the counters at 0 and sets no interrupt bit.
-       A commit still pending is copied at once, both parts together (RTL).
+       A commit still pending is copied at once, before a frame that starts
+       in the first cycle that ``pixel_ready`` is high, both parts together
+       (RTL).
    * - commit in flight at ``pix_rst_n``
      - The active set returns to its reset values.
-     - If the request is still high, the pix_clk side takes the copy again
-       after release and the commit completes. If the acknowledge had
-       already been seen, the commit completes but the active set keeps its
-       reset values (RTL). Software commits again after a pix_clk reset.
+     - If the back-end copy had not been taken, the pix_clk side takes the
+       copy again after release and the commit completes. If it had, the
+       commit completes, and the active set keeps its reset values, takes
+       the copy again, or takes the front-end part alone and is marked
+       suspect (RTL). Software commits again after a pix_clk reset.
    * - ``hresetn`` asserted
      - Processing continues with the active set. ``pixel_ready`` stays high.
        CTRL.ENABLE is 0 from now on, so the frame in progress is finished
@@ -413,19 +423,23 @@ Resets
        IRQ_ENABLE, IRQ_STATUS and the status registers are cleared.
    * - commit in flight at ``hresetn``
      - If the pix_clk side sees the reset before the front-end copy, nothing
-       is copied and the active set is unchanged. Between the copies, the
-       back-end copy is cancelled and the configuration is marked suspect
-       (confidence 0). Within 4 cycles after the back-end copy, it is marked
-       suspect. After the acknowledge, no effect. A cancelled copy that
-       changed the grid also makes the hypotheses invalid (RTL).
+       is copied and the active set is unchanged. A copy taken before the
+       pix_clk side sees the reset takes the reset values. Between the
+       copies, the back-end copy is cancelled and the configuration is marked
+       suspect (confidence 0). Within 4 cycles after the back-end copy, it is
+       marked suspect. After the acknowledge, no effect. A cancelled copy
+       that changed the grid also makes the hypotheses invalid (RTL).
      - COMMIT_BUSY clears. STATUS.SUSPECT shows the mark from the next
        snapshot.
    * - ``hresetn`` released
      - No change.
      - The slave takes an address phase in the first cycle. Reads, and
        writes other than configuration and COMMIT, get OKAY. Configuration
-       writes and COMMIT get ERROR while RESET_WAIT is 1, which is at least
-       the first three hclk cycles (RTL). The first snapshot only sets the
+       writes and COMMIT get ERROR in at least the first three hclk cycles
+       after ``hresetn``, until the acknowledge reads low (RTL). A read
+       returns RESET_WAIT and COMMIT_BUSY as they are in its data phase, so
+       RESET_WAIT reads 1 in at least the first two cycles, and a write
+       issued after it reads 0 is accepted. The first snapshot only sets the
        baseline.
 
 Points for verification
@@ -447,13 +461,17 @@ The RTL does the following where the specification does not say.
   bit set.
 - Register slave. A read in the cycle of a snapshot returns the previous
   snapshot, and reads of different registers may span two snapshots.
-- Register slave. RESET_WAIT lasts at least three hclk cycles after
-  ``hresetn``, longer while the pix_clk side still acknowledges a commit.
+- Register slave. Configuration writes and COMMIT get ERROR in at least the
+  first three hclk cycles after ``hresetn``, until the acknowledge reads low.
+  A read returns RESET_WAIT as it is in its data phase, so a write issued
+  after RESET_WAIT reads 0 is accepted.
 - Register slave. An unaligned address (``HADDR[1:0]`` not 0) gets ERROR
   like an unmapped one.
 - ``pix_rst_n``. The hclk side keeps the last snapshot during the reset, and
-  a commit pending at the release is taken at once. A commit acknowledged
-  just before the reset leaves the active set at its reset values.
+  a commit pending at the release is taken at once, before a frame that
+  starts in the first cycle. A commit whose back-end copy was taken before
+  the reset completes, and the active set keeps its reset values, takes the
+  copy again, or takes the front-end part alone and is marked suspect.
 - ``hresetn``. CTRL.ENABLE returns to 0, so the pixel side stops at the next
   frame start.
 - ``hresetn``. A back-end copy cancelled after a front-end copy that changed

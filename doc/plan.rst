@@ -74,9 +74,10 @@ bits [47:0] and pixel 1 in [95:48]. Within a pixel, tap t (0 to 3) is in bits
 ``pixel_line_end`` the last (both can be on one transfer).
 ``pixel_frame_start`` marks the first transfer of a frame and is only valid
 together with ``pixel_line_start``. ``pixel_subframe`` gives the subframe of
-the line and is sampled on the ``pixel_line_start`` transfer. The pair index
-counts transfers from 0 at the line start, so the pixel columns of pair p are
-2p and 2p+1. The line index y counts lines from 0 at the start of a subframe.
+the line and is sampled on the ``pixel_line_start`` transfer, and
+``pixel_subframe`` 3 is taken as 2. The pair index counts transfers from 0 at
+the line start, so the pixel columns of pair p are 2p and 2p+1. The line index
+y counts lines from 0 at the start of a subframe.
 
 ``pixel_ready`` comes from a flop that the pix_clk reset clears. It is low
 while ``pix_rst_n`` is asserted and while the reset synchronizer holds the
@@ -109,8 +110,8 @@ results, whatever the markers do.
 Marker errors
 ^^^^^^^^^^^^^
 
-Each of these events adds one to MARKER_ERRORS. Nothing is counted while the
-ingest waits for a frame start.
+Each of these events adds one to MARKER_ERRORS. While the ingest waits for a
+frame start, only the frame start that ends the wait can count.
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +123,17 @@ ingest waits for a frame start.
    * - transfer with no line open and no line start
      - transfer dropped
    * - 513th and later transfers of a line
-     - dropped, counted once per line
+     - dropped, counted once per line, also in a dropped line
    * - frame start without line start
      - the marker is ignored, the transfer is handled as if it had none
    * - frame start with ``pixel_subframe`` other than 0
-     - the line is taken as f0
+     - the line is taken as f0 and counted, also on the frame start that
+       ends the wait
    * - line start with ``pixel_subframe`` lower than the current subframe
        and no frame start
      - the line is dropped, and so is every later line until a frame start
-       or a higher subframe
+       or a higher subframe. Each later line with a lower subframe counts
+       again.
 
 Two errors on consecutive lines, or on consecutive transfers, count two.
 
@@ -200,9 +203,10 @@ Row completion, drain and loss
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A row is complete when its window line 2 ends (a line end, or a line start that
-closes it as a marker error). A complete row is drained from its bank: the
-drain reads the 128 words through port 1 in the clocks that no segment uses,
-and hands each spot's I and Q to the CORDIC in column order.
+closes it as a marker error), also when that line start ends the subframe or
+the frame. A complete row is drained from its bank: the drain reads the 128
+words through port 1 in the clocks that no segment uses, and hands each spot's
+I and Q to the CORDIC in column order.
 
 A row is lost when:
 
@@ -344,11 +348,12 @@ The hypotheses (two 512 x 32 macros) hold the previous frame's winning depth
 of each spot, two spots a word: spot s is in macro s[10], address s[9:1],
 bits [15:0] for even s and [31:16] for odd s, written by byte mask.
 
-The hypotheses are valid once the vote has scored one complete frame since
-``pix_rst_n`` and since the last commit that changed the active (clamped) R0
-to R2, origin or pitch. Such a commit clears the valid flag when its back-end part is
-copied. The flag is sampled when the vote starts a frame and holds for that
-frame.
+A commit that changes the active (clamped) R0 to R2, origin or pitch clears
+the valid flag when its back-end part is copied. An ``hresetn`` that cancels
+the back-end copy of a commit that changed the origin or pitch clears it as
+well. The hypotheses are valid once the vote has scored one complete frame
+that began after ``pix_rst_n`` and after the last such clear. The flag is
+sampled when the vote starts a frame and holds for that frame.
 
 Output
 ^^^^^^
