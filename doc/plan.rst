@@ -512,7 +512,10 @@ Crossings
      - to pix_clk
      - reset synchronizer
 
-Each crossing has a set_max_delay of at most 12 ns with a false hold path.
+In func each crossing has a set_max_delay of at most 12 ns with a false hold
+path, because the mission clocks are asynchronous. In shift and capture both
+clocks take the same tester edge, so the crossings are timed as ordinary
+paths, hold included.
 
 Clock gating and scan
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1080,8 +1083,8 @@ Ports
 Crossings and resets
 ^^^^^^^^^^^^^^^^^^^^
 
-The paths between the two clocks end at the endpoints below. The 12 ns
-bound of section Crossings is set on each as a ``set_max_delay`` that
+The paths between the two clocks end at the endpoints below. In func the
+12 ns bound of section Crossings is set on each as a ``set_max_delay`` that
 ignores clock latency, with a false hold path.
 
 .. list-table::
@@ -1109,8 +1112,15 @@ ignores clock latency, with a false hold path.
 
 12 ns is less than one pix_clk period, so a bounded data path settles before
 the synchronized qualifier, which takes at least two destination cycles,
-lets it be copied. In shift and capture the synchronizer is bypassed and
-``pix_rst_n`` is timed as an input with the 40 % budget. The flow constraints
+lets it be copied. In shift and capture these paths have no exception. In
+capture the copies and the synchronizer sources are enabled from scan state
+and take the same tester edge, so a short path would capture a value that the
+test patterns do not predict. The pix_clk tree is the longer of the two
+at ss, so the flow pads the paths from hclk for hold. The flow constraints
+time hold on them with the mission clocks, whose edges coincide at 0, except
+from ``hresetn`` into its synchronizer, which the test modes time from
+pix_clk. The reset synchronizer is bypassed in test mode, and ``pix_rst_n`` is
+timed as an input with the 40 % budget. The flow constraints
 also leave the test controls untimed between the two clocks, since they are
 static while either clock runs at speed.
 
