@@ -68,7 +68,7 @@ define stage
 	echo $$digest > $$stamp
 endef
 
-.PHONY: synth kit floorplan gpl place check-floorplan check-floorplan-bad spef-nets spef-nets-bad guide-check guide-check-bad \
+.PHONY: synth kit floorplan gpl place check-floorplan check-floorplan-bad check-floorplan-outline-bad spef-nets spef-nets-bad guide-check guide-check-bad \
   early picture clean ci
 
 # SYNTHESIS
@@ -159,6 +159,23 @@ check-floorplan-bad: kit
 	  --outline base --pins $(PIN_FILE) --settings tests/cases/floorplan_bad/settings.mk; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
 	else echo "check-floorplan-bad: expected status 1, got $$status"; exit 1; fi
+
+# The outline's bad case, the macros in a core 8 % too large and not 5:2, must
+# fail on the outline's items for either outline, which the status alone does
+# not show.
+check-floorplan-outline-bad: kit
+	@status=0; for outline in base strip; do \
+	  output=$$($(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/outline.def --lef $(TECH_LEF) $(CELL_LEF) \
+	    $(SRAM_LEFS) --outline $$outline --pins $(PIN_FILE) --settings tests/cases/floorplan_bad/settings.mk); code=$$?; \
+	  missing=$$(for item in utilization outline:aspect outline:core; do \
+	    echo "$$output" | grep -q "^FAIL $$item:" || echo " $$item"; done); \
+	  if [ $$code -eq 1 ] && [ -z "$$missing" ]; then \
+	    echo "$$output" | grep -E '^FAIL (utilization|outline):'; \
+	    echo "check-floorplan-outline-bad: $$outline failed, as it must"; \
+	  else echo "$$output"; \
+	    echo "check-floorplan-outline-bad: $$outline: expected status 1 and FAIL on every outline item, got $$code, not failed:$$missing"; \
+	    status=1; fi; \
+	done; exit $$status
 
 # Every extracted net of a SPEF joined through its resistors. The bad case
 # must fail on its items (status 1).

@@ -5,7 +5,16 @@ import sys
 
 import odb
 
-UTILIZATION_BOUNDS = (30.0, 75.0)
+UTILIZATION_TARGET = {"base": 42.0, "strip": 48.0}
+# The tree, repair and antenna cells come after global placement and add up to
+# 1.7 points (release-2's global placement gives 41.78 % base and 47.78 %
+# strip, route-6c and strip-2c end at 43.19 % and 49.50 %). The margin is that
+# growth plus the 2 points that the outline report allows at the end, rounded up.
+UTILIZATION_MARGIN = 4.0
+# Core width over height, the strip keeping the height and 7/8 of the width
+ASPECT = 2.5
+ASPECT_TOLERANCE = 0.05
+STRIP_SHARE = 7 / 8
 MACRO_GAP_UM = (40.0, 60.0)
 ROW_ORIENTATION = {"u_phasor_ram": "R0", "u_cand_ram": "MX", "u_hyp_ram": "MX"}
 SCAN_CHAINS = {"pix_clk": 6, "hclk": 2}
@@ -147,24 +156,52 @@ def scan_loads(net):
     return pins, ports
 
 
-def check_utilization(block, report):
+def check_utilization(block, outline, report):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu ** 2
-    cells = 0.0
-    macros = 0.0
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu ** 2
         if master.isBlock():
-            macros += area
+            areas["macros"] += area
+        elif master.getType() == "CORE_WELLTAP" or "tapvpwrvgnd" in master.getName():
+            areas["taps"] += area
         elif not master.isFiller() and "decap" not in master.getName():
-            cells += area
-    utilization = 100.0 * (cells + macros) / core_area
-    low, high = UTILIZATION_BOUNDS
-    report.item("utilization", low <= utilization <= high,
-                f"{utilization:.1f}% of {core_area / 1e6:.3f} mm2 (cells {cells / 1e6:.3f} mm2, "
-                f"macros {macros / 1e6:.3f} mm2), bounds {low:.0f} to {high:.0f}%")
+            areas["cells"] += area
+    utilization = 100.0 * sum(areas.values()) / core_area
+    target = UTILIZATION_TARGET[outline]
+    report.item("utilization", abs(utilization - target) <= UTILIZATION_MARGIN,
+                f"{utilization:.2f}% of {core_area / 1e6:.4f} mm2 ("
+                + ", ".join(f"{kind} {area / 1e6:.4f} mm2" for kind, area in areas.items())
+                + f"), target {target:g} +- {UTILIZATION_MARGIN:g}%")
+
+
+def check_outline(block, outline, settings, report):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    share = STRIP_SHARE if outline == "strip" else 1.0
+    aspect = core.dx() / core.dy()
+    report.item("outline:aspect", abs(aspect - ASPECT * share) <= ASPECT_TOLERANCE,
+                f"{aspect:.4f}, target {ASPECT * share:g} +- {ASPECT_TOLERANCE:g}")
+
+    # The floorplan rounds the core up to whole sites and rows.
+    rows = block.getRows()
+    if not rows:
+        raise RuntimeError("no rows in the design")
+    site = rows[0].getSite()
+    unset = [name for name in ("CORE_WIDTH_base", "CORE_HEIGHT") if name not in settings]
+    if unset:
+        raise RuntimeError(f"{' and '.join(unset)} not in the settings")
+    width = float(settings["CORE_WIDTH_base"]) * share
+    height = float(settings["CORE_HEIGHT"])
+    extra_x = core.dx() - round(width * dbu)
+    extra_y = core.dy() - round(height * dbu)
+    report.item("outline:core", 0 <= extra_x < site.getWidth() and 0 <= extra_y < site.getHeight(),
+                f"{core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, expected {width:g} x {height:g} um "
+                f"({'7/8 of ' if outline == 'strip' else ''}CORE_WIDTH_base by CORE_HEIGHT) "
+                f"rounded up to whole sites and rows")
 
 
 def check_keepouts(block, strip_x, outline, groups, report):
@@ -333,7 +370,8 @@ def main():
     strip_x = block.getCoreArea().xMin() + round(float(settings["STRIP_START"]) * dbu)
 
     report = Report()
-    check_utilization(block, report)
+    check_utilization(block, args.outline, report)
+    check_outline(block, args.outline, settings, report)
     check_keepouts(block, strip_x, args.outline, groups, report)
     check_macros(block, strip_x, report)
     check_pins(block, groups, report)

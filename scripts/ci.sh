@@ -35,6 +35,7 @@ step gpl make gpl NUM_THREADS=8
 step early make early EARLY_ODB=build/flow/base/3_1_gpl.odb
 step floorplan make check-floorplan CHECK_ODB=build/flow/base/3_1_gpl.odb
 step floorplan_bad make check-floorplan-bad
+step floorplan_outline_bad make check-floorplan-outline-bad
 step pins_bad make pin-compare-bad
 step spef_bad make spef-nets-bad
 step guides_bad make guide-check-bad

@@ -225,6 +225,8 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make early       # signoff --early on the placed database
     make trunk cts   # placed pix_clk trunk with cloned clock gates, leaf trees, repair at both corners
     make route       # clock nets routed alone and held, global route with repair, detailed route
+    make check-floorplan # own check: floorplan, pins, scan chains and the outline's utilization and aspect
+                         # (CHECK_ODB; check-floorplan-bad and check-floorplan-outline-bad: its bad cases)
     make guide-check     # own check: every pin of a routed net inside its guides (guide-check-bad: its bad case)
     make eco         # repair on sign-off's own extraction of the routed database, incremental route
                      # with antenna diodes (flow/antennas.tcl)
