@@ -325,9 +325,13 @@ input. Its release is timed as recovery and removal at the hclk registers.
 The same signal also enters pix_clk through a two-flop synchronizer whose
 first stage is bounded to 12 ns from the hclk edge, and that bound counts
 from the input delay, so the path from the pin to the synchronizer has
-3 ns. The layout meets it with a branch of the reset net that leaves the
-pin ahead of the net's buffer tree. In shift and capture the tester drives
-``hresetn`` on pix_clk's budget.
+3 ns. The flow places that synchronizer beside the pin. In shift and capture
+the tester drives ``hresetn`` on pix_clk's budget.
+
+The views of release 1.0 were judged with 6 ns of input delay on
+``hresetn``, not 9 ns, and without a hold check on the paths between the
+clocks in shift and capture (base signed off, strip open). A top that uses
+them must deliver ``hresetn`` within 6 ns of the hclk edge.
 
 The pixel link never stalls. ``pixel_ready`` is high whenever the pix_clk
 side is out of reset, so the readout must not rely on backpressure. The depth

@@ -18,7 +18,7 @@ the design review in `doc/design_review.rst`.
 
 | Release | Commit | Holds | Verdicts |
 | --- | --- | --- | --- |
-| 1.0 | a7706a8 | RTL frozen at 010fe90, the flow of route-6c and strip-2c, both revisions' views, the sign-off configurations and the release record (`runs/release.rst`) | `SIGNOFF PASS dpu` (run from clean checkouts of aeded0d and 104e3bd); `SIGNOFF OPEN dpu_strip` (setup, pix_clk tree, one tool item) |
+| 1.0 | a7706a8 | RTL frozen at 010fe90, the flow of route-6c and strip-2c, both revisions' views, the sign-off configurations and the release record (`runs/release.rst`) | `SIGNOFF PASS dpu` with `hresetn` at 6 ns of input delay, not the AHB inputs' 9 ns, and no hold check on the crossings in shift and capture (run from clean checkouts of aeded0d and 104e3bd); `SIGNOFF OPEN dpu_strip` (setup, pix_clk tree, one tool item) |
 
 Release 1.1 is not made yet. Since 1.0 the flow routes the clock nets first
 and holds their routes, builds hclk's tree itself, places the hresetn
@@ -38,16 +38,21 @@ not yet run through a whole flow. The figures below are still release 1.0's.
 
 Release 1.0 (commit a7706a8) ships both revisions, laid out from the same scan
 netlist to a GDS that passes routing, DRC, LVS and antenna. The base outline
-is signed off: `make signoff` from a clean checkout of commit aeded0d ends
-`SIGNOFF PASS dpu`, and every own check passes in the base's own run from
-104e3bd. The strip outline is not
+was signed off with weaker constraints than the specification's: `hresetn`
+had 6 ns of input delay, not the AHB inputs' 9 ns, and the crossings had no
+hold check in shift and capture. With those constraints `make signoff` from a
+clean checkout of commit aeded0d ends `SIGNOFF PASS dpu`, and every own check
+passes in the base's own run from 104e3bd. At 9 ns the 1.0 flow misses the
+path from `hresetn` to its pix_clk synchronizer by 1.997 ns (on a tree
+database of that flow; route-6c itself was not timed again), so the base of
+release 1.0 is not signed off to the specification. The strip outline is not
 signed off: it ends `SIGNOFF OPEN dpu_strip`, with setup, its pix_clk tree and
 one tool item open, each in `signoff/pending` with its figure, its cause and
 the attempts behind it. The run is recorded in `runs/release.rst` and its
 figures in `runs/signoff.csv`. Timing is sign-off's, on parasitics extracted
 from the routed layout, in every mode at ss, tt and ff.
 
-- **Base outline, route-6c** (`runs/route6.rst`, `runs/clock_round.rst`): `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks pass: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
+- **Base outline, route-6c** (`runs/route6.rst`, `runs/clock_round.rst`), with `hresetn` at 6 ns: `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks pass: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
 - **Strip outline, strip-2c** (`runs/strip.rst`, `runs/clock_round.rst`): `SIGNOFF OPEN dpu_strip (not signed off): 28 passed; open: parasitics, slack, clocks`. The own clock report misses (4.128 ns of insertion, 1.112 ns of skew at ss); scan shift, xcheck, outline, spef-nets and pin-compare pass.
 
 Route-6c is route-6 after its three repair rounds and a clock round
@@ -59,6 +64,7 @@ its two repair rounds and the same clock round.
 | Target | Limit | Base, route-6c | Strip, strip-2c |
 | --- | --- | --- | --- |
 | cells at synthesis | about 35,000 | 34,886 | same netlist |
+| `hresetn` input delay in sign-off | 9 ns (AHB inputs) | 6 ns (miss; -1.997 ns at 9 ns on a tree database of the 1.0 flow) | 6 ns (miss, also misses at 9 ns) |
 | setup, every mode, ss and ff | 0 ns | +0.028 ns | -0.099 ns at ss in func, 6 endpoints (open) |
 | hold, every mode | 0 ns | +0.049 ns | +0.062 ns |
 | recovery and removal, every mode | 0 ns | met | met |
@@ -107,7 +113,8 @@ Release 1.0 is commit a7706a8. It holds:
   integration notes (`doc/integration.rst`);
 - the sign-off configurations, the pending list and the release run's record.
 
-The base revision is signed off. The strip revision is not: its setup
+The base revision is signed off only with `hresetn` at 6 ns and without
+hold on the crossings in shift and capture. The strip revision is not: its setup
 (-0.099 ns), its pix_clk insertion, skew and port skew, and the tool item on
 HRDATA[21] stay open, each after three attempts (`runs/release.rst`), and a
 top that takes the strip must allow for its clock figures.
@@ -131,7 +138,7 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
 modes, both outlines taken to the GDS with their hand-off views, and the
-sign-off of the base outline. The flow places the pixel pins over the logic
+sign-off of the base outline under release 1.0's constraints (`hresetn` at 6 ns). The flow places the pixel pins over the logic
 that takes them, a buffer beside every used SRAM pin, the AHB slave beside
 its pins, and a clone of each wide clock gate beside its registers; its wire
 RC is fitted to sign-off's extraction (`runs/layer_rc.rst`); the ECO repairs
