@@ -213,6 +213,26 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers, 10 antenna nets after the detailed route
      - not recorded
      - not recorded
+   * - route-8
+     - same netlist, crossing hold repaired for shift and capture
+     - first repair round, in its first antenna round, when the run was stopped
+     - -0.348 (first round's view of sign-off's extraction), +0.054 after its repair
+     - -54.1 (24 endpoints)
+     - +0.024 (global route)
+     - 0 (global route)
+     - 0 markers after the first route, 181 antenna nets
+     - not recorded
+     - 41.78 % at global placement
+   * - strip-5
+     - same netlist, strip outline, crossing hold repaired for shift and capture
+     - first repair round, in its first antenna round, when the run was stopped
+     - -0.184 (first round's view of sign-off's extraction), -0.004 after its repair
+     - -54.3 (25 endpoints)
+     - +0.059 (global route)
+     - 0 (global route)
+     - 0 markers after the first route, 174 antenna nets
+     - not recorded
+     - 47.78 % at global placement
 
 Records:
 
@@ -232,6 +252,7 @@ Records:
 - ``release.rst``: the release run of ``make signoff`` for both outlines (route-6c, strip-2c).
 - ``clock_route.rst``: the clock nets routed first and held, the trunk plan of nine roots, stale guides and RSZ-0074, and the hresetn synchronizer.
 - ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
+- ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is

@@ -23,16 +23,22 @@ the design review in `doc/design_review.rst`.
 Release 1.1 is not made yet. Since 1.0 the flow routes the clock nets first
 and holds their routes, builds hclk's tree itself, places the hresetn
 synchronizer at its pin for the AHB inputs' 9 ns, and keeps route guides
-whole for the repair rounds (`runs/clock_route.rst`). The clock plan as
-built is in the specification's clock tree section, and its review added
-DR-21 to DR-26. The first `make signoff` of this flow from an empty build
-(commit 3ae2e6f, `runs/release_run1.rst`) was stopped in the strip's first
-repair round and the base's detailed route, so no verdict of it exists. On sign-off's extraction of the strip's
-detailed route, the latest unpadded pix_clk leaf is 3.529 ns (strip-2:
-4.045 ns). The detailed routes' antenna rounds each routed most of the design again
-and set the run's wall time (strip 10,170 s for the detailed route); the flow
-now places antenna diodes the way the repair rounds place cells, which has
-not yet run through a whole flow. The figures below are still release 1.0's.
+whole for the repair rounds (`runs/clock_route.rst`). The crossings' hold
+exceptions now stand in func only, so shift and capture time the paths
+between the clocks in full, and the flow pads them for hold. The clock plan
+as built is in the specification's clock tree section, and its review added
+DR-21 to DR-26.
+
+No layout of this flow has a verdict yet. Two runs of `make signoff` from an
+empty build were stopped before any sign-off step: the first (commit
+3ae2e6f, `runs/release_run1.rst`) in the strip's first repair round, the
+second (commit 28f80f1, route-8 and strip-5, `runs/release_run2.rst`) in the
+first antenna round of both outlines' first repair rounds. In route-8 the
+crossings met hold in shift and capture on the global route estimate
+(+0.10 ns at ff), and hresetn met its bound by +0.20 ns, but neither is
+sign-off's figure. The repair rounds' antenna routes take an hour or more
+each, so the whole run does not fit in one session. The figures below are
+still release 1.0's.
 
 ## Targets and results
 
@@ -194,20 +200,27 @@ Known weaknesses:
   box at global route). On extraction this has been seen on the strip's
   detailed route only (latest unpadded leaf 3.529 ns), not after the repair
   rounds or at sign-off.
-- The strip's latest pix_clk leaf is 3.664 ns on the global route estimate,
-  above the 3.5 ns set for starting detailed routing.
+- The strip's latest pix_clk leaf is 3.666 ns on the global route estimate
+  (strip-5), above the 3.5 ns set for starting detailed routing.
+- The base's detailed route took 8,886 s in route-8, an hour of it on one
+  cluster of about 60 markers that few workers served (`runs/release_run2.rst`).
+  The cause was not traced.
 - In the first empty-build run, every antenna round after a detailed route
   (`repair_antennas`, then the router) routed most of the design again:
   23,415 markers in the first iteration after 746 diodes in the strip, and
   single workers of 38 minutes in its last iterations. The flow now places
   the diodes itself and routes only their nets, in the repair rounds
-  (`flow/antennas.tcl`, about 4 minutes a round in trials), but that version
-  has not run through a whole flow (`runs/release_run1.rst`).
+  (`flow/antennas.tcl`, about 4 minutes a round in trials on a first route).
+  On the repair rounds' databases of route-8 and strip-5 those routes were
+  far slower: 4,194 markers in the first iteration for 24 nets in the strip,
+  and 719 markers after an hour for 183 nets in the base
+  (`runs/release_run2.rst`). The cause was not traced.
 - The hresetn synchronizer meets its 12 ns bound by +0.01 ns (strip trial)
-  and +0.20 ns (base) at global route, and its capture-mode hold at ff was
-  +0.022 ns in the base's tree stage.
-- `make signoff` runs both outlines side by side. Its first run from an
-  empty build was stopped before any sign-off step.
+  and +0.20 ns (route-8) at global route, and its capture-mode hold at ff
+  was +0.01 ns on route-8's global route estimate. The padded crossing into
+  `u_cfg_sync.grid_changed_q` meets its 12 ns bound by +0.01 ns there.
+- `make signoff` runs both outlines side by side. Both of its runs from an
+  empty build were stopped before any sign-off step.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The base is built with 8 threads and the strip with 6. `make signoff` keeps
