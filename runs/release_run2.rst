@@ -147,20 +147,46 @@ Where the repair rounds' time goes
 ----------------------------------
 
 Each first round's own route of its changed nets ended clean after a
-DRT-1231 restart (base 21 minutes, strip 41 minutes, one strip iteration of
-23 minutes on a single worker). The antenna rounds of ``flow/antennas.tcl``
-then cost far more than in the trials on a first route:
+DRT-1231 restart (base 21 minutes, strip 24 minutes). The antenna rounds of
+``flow/antennas.tcl`` then cost far more than in the trials on a first route,
+where a round took about 4 minutes. The strip's rounds, from its stage log:
 
-- The strip's first antenna round placed 69 diodes on 24 nets and started
-  its route at 4,194 markers, mostly met1 to met3 shorts.
-- The base's placed 364 diodes on 183 nets and its route was at 719 markers
-  in its ninth iteration after about an hour.
+.. list-table::
+   :header-rows: 1
 
-So the diodes' own route is not cheap on a repaired database: the router
-works over far more than the 24 or 183 nets taken up. The cause was not
-traced in this run. At these rates one repair round takes two hours or more,
-and the whole ``make signoff`` from an empty build does not fit in one
-session.
+   * - Round
+     - Antenna nets
+     - Diodes
+     - Route of the round
+   * - 1
+     - 178
+     - 403
+     - 25 min
+   * - 2
+     - 40
+     - 152
+     - 41 min (4,194 markers in its first iteration, mostly met1 to met3 shorts)
+   * - 3
+     - 24
+     - 69
+     - 19 min
+   * - 4
+     - 11
+     - 27
+     - not recorded
+   * - 5
+     - 6
+     - 17
+     - running when the run was stopped
+
+The base's first antenna round placed 364 diodes on 183 nets, and its route
+was still at 93 markers after about 90 minutes.
+
+So the rounds converge, but the diodes' routes are not cheap on a repaired
+database: the router works over far more than the nets taken up. The cause
+was not traced in this run. At these rates one repair round takes two hours
+or more, and the whole ``make signoff`` from an empty build does not fit in
+one session.
 
 Not run or not checked
 ----------------------

@@ -212,9 +212,9 @@ Known weaknesses:
   the diodes itself and routes only their nets, in the repair rounds
   (`flow/antennas.tcl`, about 4 minutes a round in trials on a first route).
   On the repair rounds' databases of route-8 and strip-5 those routes were
-  far slower: 4,194 markers in the first iteration for 24 nets in the strip,
-  and 719 markers after an hour for 183 nets in the base
-  (`runs/release_run2.rst`). The cause was not traced.
+  far slower: 19 to 41 minutes a round in the strip (178, 40, 24, 11 and 6
+  antenna nets in its first five rounds), and over 90 minutes for the base's
+  first round of 183 nets (`runs/release_run2.rst`). The cause was not traced.
 - The hresetn synchronizer meets its 12 ns bound by +0.01 ns (strip trial)
   and +0.20 ns (route-8) at global route, and its capture-mode hold at ff
   was +0.01 ns on route-8's global route estimate. The padded crossing into
