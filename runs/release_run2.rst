@@ -165,15 +165,15 @@ where a round took about 4 minutes. The strip's rounds, from its stage log:
    * - 2
      - 40
      - 152
-     - 41 min (4,194 markers in its first iteration, mostly met1 to met3 shorts)
+     - 41 min
    * - 3
      - 24
      - 69
-     - 19 min
+     - 19 min (4,194 markers in its first iteration, mostly met1 to met3 shorts)
    * - 4
      - 11
      - 27
-     - not recorded
+     - 21 min
    * - 5
      - 6
      - 17
