@@ -8,9 +8,10 @@ the flow repairs hold on the paths between the clocks, which shift and capture
 now time in full. The later commits of the same session change only the
 documents and the floorplan check, which no stage reads.
 
-The run did not reach sign-off within the session. It was stopped in the
-first repair round of both outlines (below), so no verdict came from it,
-and ``signoff/pending`` is unchanged.
+The strip went through its repair rounds, the clock round, the GDS and the
+views in 379 minutes, and its ``signoff run`` was stopped before its DRC
+step ended, so it has no verdict. The base was stopped in the antenna rounds
+of its first repair round. ``signoff/pending`` is unchanged.
 
 Stage times
 -----------
@@ -188,9 +189,27 @@ was not traced in this run. At these rates one repair round takes two hours
 or more, and the whole ``make signoff`` from an empty build does not fit in
 one session.
 
+Strip sign-off, stopped before the end
+--------------------------------------
+
+The strip's ``signoff run`` (``build/signoff_own/strip/signoff.log``) had
+judged every group but DRC when it was stopped:
+
+- Hold passed in every mode at ss and ff, shift and capture included, and
+  so did recovery, removal, the crossings, routing, antenna, LVS, IR drop and
+  the gate-level runs.
+- Setup missed by 0.045 ns at one endpoint in func at ss
+  (``cfg_weight_r[1]`` to ``u_vote.u_score.extra_q[16]``), against release
+  1.0's -0.099 ns at 6 endpoints.
+- The port-skew row of ``signoff/pending`` no longer fails, so the clocks
+  group failed on the stale row itself.
+- The ss extraction read one port net as partial again, now ``HRDATA[19]``
+  (the tool item of ``signoff/pending``).
+- ``rebuilt`` failed, since the committed views are release 1.0's.
+
 Not run or not checked
 ----------------------
 
-- No sign-off step ran, so no verdict, and nothing in this record is
-  sign-off's timing.
-- The own checks and the views were not built.
+- No verdict: the strip's sign-off was stopped in DRC, and the base's never
+  started. Figures outside the strip's sign-off section are not sign-off's.
+- The own checks did not run, and the new views were not committed.
