@@ -33,10 +33,9 @@ No layout of this flow has a verdict yet. Two runs of `make signoff` from an
 empty build were stopped before any sign-off step: the first (commit
 3ae2e6f, `runs/release_run1.rst`) in the strip's first repair round, the
 second (commit 28f80f1, route-8 and strip-5, `runs/release_run2.rst`) in the
-first antenna round of both outlines' first repair rounds. In route-8 the
-crossings met hold in shift and capture on the global route estimate
-(+0.10 ns at ff), and hresetn met its bound by +0.20 ns, but neither is
-sign-off's figure. The repair rounds' antenna routes take an hour or more
+base's first repair round and in the strip's sign-off, whose DRC had not
+ended. That strip sign-off met hold in every mode, shift and capture
+included, and missed setup by 0.045 ns at one endpoint in func at ss. The repair rounds' antenna routes take an hour or more
 each, so the whole run does not fit in one session. The figures below are
 still release 1.0's.
 
