@@ -247,6 +247,9 @@ GDS_RUN = klayout -b -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/sky130hd.ly
 # ECO
 # Timing and electrical repair on sign-off's own extraction of the routed
 # database, then an incremental route of what the repair touched.
+# Each round puts in diodes for its input's antenna faults with its own
+# edits (flow/antennas.tcl); only the clock round, which comes last, routes
+# again for diodes alone, up to ECO_ANTENNA_ROUNDS times.
 SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(filter strip,$(OUTLINE)),_strip).toml
 ECO_SPEF_DIR = $(RESULTS_DIR)/eco_parasitics/parasitics
 export ECO_SPEF_DIR
@@ -259,7 +262,7 @@ eco: route
 	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
-	    ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    ECO_ANTENNA_ROUNDS=0 ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco: routing again in attempt $$attempt"; done; [ $$status -eq 0 ])
 
 # A second round on sign-off's extraction of the first round's database, so
@@ -281,7 +284,7 @@ eco2: eco
 	  export RESULTS_DIR=$(ECO2_DIR) REPORT_DIR=$(ECO2_DIR)/reports ECO_SPEF_DIR=$(ECO2_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(ECO2_DIR)/5_2_eco_grt.odb $(ECO2_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
-	    ECO_ROUTE_ODB=$(ECO2_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    ECO_ANTENNA_ROUNDS=0 ECO_ROUTE_ODB=$(ECO2_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco2: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO2_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_3_eco.odb)
 
@@ -302,7 +305,7 @@ eco3: eco2
 	  export RESULTS_DIR=$(ECO3_DIR) REPORT_DIR=$(ECO3_DIR)/reports ECO_SPEF_DIR=$(ECO3_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(ECO3_DIR)/5_2_eco_grt.odb $(ECO3_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
-	    ECO_ROUTE_ODB=$(ECO3_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    ECO_ANTENNA_ROUNDS=0 ECO_ROUTE_ODB=$(ECO3_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco3: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO3_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_4_eco.odb)
 
@@ -354,7 +357,7 @@ eco4: $(ECO_REPAIR_LAST_$(OUTLINE))
 	  export RESULTS_DIR=$(ECO4_DIR) REPORT_DIR=$(ECO4_DIR)/reports ECO_SPEF_DIR=$(ECO4_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco_clock.tcl && cp $(ECO4_DIR)/5_2_eco_grt.odb $(ECO4_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
-	    ECO_ROUTE_ODB=$(ECO4_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    ECO_ANTENNA_ROUNDS=6 ECO_ROUTE_ODB=$(ECO4_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco4: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO4_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_5_eco.odb)
 

@@ -4,8 +4,11 @@
 # the strip), so each of its rounds cost as much as the first route. Here a
 # diode goes beside each violating gate pin, only the new diodes are
 # legalized, and only the nets of cells that were added or moved lose their
-# wires, as in the repair rounds. A trial on the strip's first route routed
-# 142 nets again in 4.5 minutes.
+# wires, as in the repair rounds. Even so, each detailed route on the routed
+# block costs 20 to 40 minutes whatever it routes (pin access of the whole
+# block, then 10 to 14 iterations from 11,000 to 18,000 markers in strip-5),
+# so the repair rounds put their diodes in with their own edits and share
+# their route, and only the last round routes again for diodes alone.
 # Above its first step, the kit's rule for a metal's side area allows 400
 # more per um2 of diode area, and a via's rule 36 more, from 2,609 and 6.81.
 # A pin gets as many diode_2s (0.4347 um2) as its worst ratio asks for,
@@ -59,9 +62,55 @@ proc find_by_name { kind name } {
   return $found
 }
 
-proc add_antenna_diodes { report } {
+# A diode_2 beside the cell of each pin that the report names, on the net
+# that the pin is on now, placed at the cell's origin for legalisation.
+# A repair round reads the report of its routed input and edits the netlist
+# before the diodes go in: a pin whose cell the repair removed, or left
+# open, is counted and skipped there (strict 0); the rounds after a route
+# read a fresh report, so such a pin stops them (strict 1).
+proc insert_antenna_diodes { report strict } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  set index 0
+  set gone 0
+  dict for { pin entry } [violating_pins $report] {
+    lassign $entry net_name count
+    set cut [string last / $pin]
+    set inst [find_by_name Inst [string range $pin 0 [expr { $cut - 1 }]]]
+    set net "NULL"
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [string range $pin [expr { $cut + 1 }] end]]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net == "NULL" } {
+      if { $strict } {
+        fail "antenna report names $pin on $net_name, which is not in the database"
+      }
+      incr gone
+      continue
+    }
+    for { set added 0 } { $added < $count } { incr added } {
+      while { [$block findInst antenna_eco_$index] != "NULL" } {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $master antenna_eco_$index]
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend diodes $diode
+    }
+  }
+  if { $gone > 0 } {
+    puts "antennas: $gone pins of $report are no longer in the netlist, no diode for them"
+  }
+  return $diodes
+}
+
+proc add_antenna_diodes { report } {
+  set block [ord::get_db_block]
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -78,27 +127,7 @@ proc add_antenna_diodes { report } {
     }
   }
   global_route -start_incremental
-
-  set diodes {}
-  set index 0
-  dict for { pin entry } [violating_pins $report] {
-    lassign $entry net_name count
-    set inst [find_by_name Inst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    set net [find_by_name Net $net_name]
-    if { $inst == "NULL" || $net == "NULL" } {
-      fail "antenna report names $pin on $net_name, which is not in the database"
-    }
-    for { set added 0 } { $added < $count } { incr added } {
-      while { [$block findInst antenna_eco_$index] != "NULL" } {
-        incr index
-      }
-      set diode [odb::dbInst_create $block $master antenna_eco_$index]
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-      lappend diodes $diode
-    }
-  }
+  set diodes [insert_antenna_diodes $report 1]
 
   # Only the new diodes move; tie cells stay free for their padding.
   set kept {}

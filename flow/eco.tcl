@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/antennas.tcl
 
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
@@ -20,6 +21,8 @@ proc report_electrical { file } {
 }
 report_timing_summary $report_dir/5_2_eco_before.rpt
 report_electrical $report_dir/5_2_eco_before_electrical.rpt
+set antenna_nets_before [check_antennas -report_file $report_dir/eco_antennas_before.rpt]
+puts "eco: $antenna_nets_before nets break the antenna rules before the round"
 
 # SNAPSHOT
 # Each cell's master and place, and each net's pins, so that only what the
@@ -209,6 +212,12 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# ANTENNA DIODES
+# Diodes for the input's antenna faults (flow/antennas.tcl) go in as new
+# cells of the round, so that its route serves them too.
+set diodes [insert_antenna_diodes $report_dir/eco_antennas_before.rpt 0]
+puts "eco: [llength $diodes] antenna diodes"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells the repair left alone are locked, so that legalisation moves only

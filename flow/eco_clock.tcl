@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/antennas.tcl
 
 # CLOCK ROUND
 # An ECO round on sign-off's extraction of the routed database for what the
@@ -25,6 +26,8 @@ report_timing_summary $report_dir/5_2_eco_before.rpt
 sta::redirect_file_begin $report_dir/5_2_eco_before_electrical.rpt
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
+set antenna_nets_before [check_antennas -report_file $report_dir/eco_antennas_before.rpt]
+puts "clock round: $antenna_nets_before nets break the antenna rules before the round"
 
 proc finite { value } {
   return [expr { [string is double -strict $value] && abs($value) < 1e6 }]
@@ -497,6 +500,15 @@ dict for { name flag } $slew_nets {
   puts [format "clock round: %s, driver %s %s, worst slew at ss %.3f ns, %s" $name [get_full_name $cell] $original $before \
     [expr { $choice == "" ? "no stronger cell helps" : [format "%s gives %.3f ns" $choice $choice_slew] }]]
 }
+
+# ANTENNA DIODES
+# As in the repair rounds, diodes for the input's antenna faults go in as
+# new cells, so that the round's route serves them.
+set diodes [insert_antenna_diodes $report_dir/eco_antennas_before.rpt 0]
+foreach diode $diodes {
+  lappend free_insts $diode
+}
+puts "clock round: [llength $diodes] antenna diodes"
 
 # PLACEMENT
 # Only the new and the resized cells may move.

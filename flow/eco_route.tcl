@@ -51,10 +51,12 @@ proc route_detail {} {
 route_detail
 
 # ANTENNAS
-# A round routes only the nets of its diodes, a few minutes each. On the
-# strip's first route four rounds took 142 antenna nets to 4.
+# Up to ECO_ANTENNA_ROUNDS rounds of diodes, each with a detailed route of
+# its own (20 to 40 minutes, see flow/antennas.tcl). The repair rounds run
+# none, since the next round's edits carry the diodes for what they leave;
+# the last round runs them until no net breaks the rules.
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-for { set round 1 } { $antenna_nets > 0 && $round <= 6 } { incr round } {
+for { set round 1 } { $antenna_nets > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
   add_antenna_diodes $report_dir/eco_antennas.rpt
   route_detail
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
