@@ -259,7 +259,7 @@ eco: route
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_route -j 3 --out $(RESULTS_DIR)/eco_parasitics \
 	  && ls $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco,$(RESULTS_DIR)/5_route.odb $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef \
-	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
+	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_2_eco.odb,$(ROUTE_VARS),\
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(RESULTS_DIR)/5_2_eco_grt.odb $(RESULTS_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
 	    ECO_ANTENNA_ROUNDS=0 ECO_ROUTE_ODB=$(RESULTS_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
@@ -279,7 +279,7 @@ eco2: eco
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_2_eco -j 3 --out $(RESULTS_DIR)/eco2_parasitics \
 	  && ls $(ECO2_SPEF_DIR)/ss_100C_1v60.spef $(ECO2_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco2,$(RESULTS_DIR)/5_2_eco.odb $(ECO2_SPEF_DIR)/ss_100C_1v60.spef $(ECO2_SPEF_DIR)/ff_n40C_1v95.spef \
-	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_3_eco.odb,$(ROUTE_VARS),\
+	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_3_eco.odb,$(ROUTE_VARS),\
 	  mkdir -p $(ECO2_DIR) && cp $(RESULTS_DIR)/5_2_eco.odb $(ECO2_DIR)/5_route.odb && \
 	  export RESULTS_DIR=$(ECO2_DIR) REPORT_DIR=$(ECO2_DIR)/reports ECO_SPEF_DIR=$(ECO2_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(ECO2_DIR)/5_2_eco_grt.odb $(ECO2_DIR)/5_2_eco_try.odb && \
@@ -300,7 +300,7 @@ eco3: eco2
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_3_eco -j 3 --out $(RESULTS_DIR)/eco3_parasitics \
 	  && ls $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO3_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco3,$(RESULTS_DIR)/5_3_eco.odb $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO3_SPEF_DIR)/ff_n40C_1v95.spef \
-	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_4_eco.odb,$(ROUTE_VARS),\
+	  $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_4_eco.odb,$(ROUTE_VARS),\
 	  mkdir -p $(ECO3_DIR) && cp $(RESULTS_DIR)/5_3_eco.odb $(ECO3_DIR)/5_route.odb && \
 	  export RESULTS_DIR=$(ECO3_DIR) REPORT_DIR=$(ECO3_DIR)/reports ECO_SPEF_DIR=$(ECO3_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco.tcl && cp $(ECO3_DIR)/5_2_eco_grt.odb $(ECO3_DIR)/5_2_eco_try.odb && \
@@ -352,7 +352,7 @@ eco4: $(ECO_REPAIR_LAST_$(OUTLINE))
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(ECO4_INPUT) -j 3 --out $(RESULTS_DIR)/eco4_parasitics \
 	  && ls $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco4,$(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef \
-	  $(SDC_FILES) flow/eco_clock.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_5_eco.odb,$(ROUTE_VARS) $(ECO4_VARS),\
+	  $(SDC_FILES) flow/eco_clock.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_5_eco.odb,$(ROUTE_VARS) $(ECO4_VARS),\
 	  mkdir -p $(ECO4_DIR) && cp $(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_DIR)/5_route.odb && \
 	  export RESULTS_DIR=$(ECO4_DIR) REPORT_DIR=$(ECO4_DIR)/reports ECO_SPEF_DIR=$(ECO4_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco_clock.tcl && cp $(ECO4_DIR)/5_2_eco_grt.odb $(ECO4_DIR)/5_2_eco_try.odb && \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/antennas.tcl
+source $flow_dir/guide_restore.tcl
 
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
@@ -12,8 +13,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Sign-off's own extraction of this database, slow corner with maximum RC
 # and fast corner with minimum RC.
 set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/ss_100C_1v60.spef
-read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+proc read_extraction {} {
+  global spef_dir
+  read_spef -corner slow $spef_dir/ss_100C_1v60.spef
+  read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+}
+read_extraction
 proc report_electrical { file } {
   sta::redirect_file_begin $file
   report_check_types -max_slew -max_capacitance -violators
@@ -200,7 +205,16 @@ puts [format "eco: %d swaps among %d delay cells and %d tree roots, pix_clk at s
 
 # REPAIR
 # The margins cover the rerouted nets only, since every other net keeps the
-# parasitics sign-off extracted.
+# parasitics sign-off extracted. The placement estimate goes in first and
+# the extraction is read over it, so that the repair estimates each net it
+# changes from its Steiner tree: with the extraction alone it took a changed
+# net as having no wire (EST-0027), and strip-6's first round put clones
+# 1.3 mm from their driver and a clkbuf_1 on 232 fF. The extraction replaces
+# the estimate on every net it holds. Both come after the clock balance,
+# since the estimator stops the repair (EST-0104, inconsistent parasitics
+# state) when cells were swapped with it in place.
+estimate_parasitics -placement
+read_extraction
 set saved_rules {}
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
@@ -208,6 +222,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+set guides_before [snapshot_guides]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -272,6 +287,11 @@ dict for { name state } $cells_after {
   incr changed_cells
   set inst [$block findInst $name]
   add_nets touched $inst
+  # A diode has one pin, on li1 beside its cell, and the antenna rounds
+  # route only its own net: its neighbours keep their wires.
+  if { [string match antenna_eco_* $name] } {
+    continue
+  }
   set box [$inst getBBox]
   for { set bin [expr { ([$box xMin] - $margin) / $bin_dbu }] } { $bin <= ([$box xMax] + $margin) / $bin_dbu } { incr bin } {
     if { ![dict exists $bins "[$box yMin],$bin"] } {
@@ -301,6 +321,7 @@ proc destroy_wires { names } {
 destroy_wires [dict keys $touched]
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+restore_detoured_guides $guides_before [dict keys $touched]
 foreach entry $saved_rules {
   lassign $entry net rule
   $net setNonDefaultRule $rule

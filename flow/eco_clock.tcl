@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/antennas.tcl
+source $flow_dir/guide_restore.tcl
 
 # CLOCK ROUND
 # An ECO round on sign-off's extraction of the routed database for what the
@@ -216,6 +217,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
 
 # The edits below change nets, so they happen inside the incremental global
 # route, which then sees each net whose pins change.
+set guides_before [snapshot_guides]
 global_route -start_incremental
 
 # LEAF SPLIT
@@ -547,6 +549,7 @@ foreach name [dict keys $touched_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+restore_detoured_guides $guides_before [dict keys $touched_nets]
 puts "clock round: $swaps clock cell swaps, $clones leaf buffers added, $stranded diodes moved, $upsized drivers upsized,\
  $moved cells moved, [dict size $touched_nets] nets to route again"
 set end_state [timing_state]
