@@ -225,7 +225,10 @@ foreach net [$block getNets] {
 set guides_before [snapshot_guides]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# No buffer removal: merging the two nets' global routes of a removed
+# buffer stopped the base's first round with GRT-0703 (no segment at the
+# pin position), since the routes come from guides of a routed database.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # ANTENNA DIODES
