@@ -233,6 +233,46 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 markers after the first route, 174 antenna nets
      - not recorded
      - 47.78 % at global placement
+   * - route-9
+     - same netlist; route-8's detailed route, repair rounds carrying their own antenna diodes
+     - second repair round, stopped
+     - -1.830 (second round's view of sign-off's extraction of the first round)
+     - -31.8
+     - +0.033
+     - n/a
+     - 0 router markers, 54 antenna nets after the first round
+     - not recorded
+     - not recorded
+   * - strip-6
+     - same netlist, strip outline; strip-5's detailed route, as route-9
+     - second repair round, stopped
+     - -1.372 (as route-9)
+     - -27.3
+     - -0.060
+     - n/a
+     - 0 router markers, 64 antenna nets after the first round
+     - not recorded
+     - not recorded
+   * - route-10
+     - as route-9, with estimates for changed nets and detoured guides restored
+     - repair rounds, running when recorded
+     - -0.169 (first round's view after its repair, with estimates)
+     - -0.5 (7 endpoints)
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
+   * - strip-7
+     - as strip-6, with the changes of route-10
+     - repair rounds, running when recorded
+     - -0.145 (as route-10)
+     - -0.2 (4 endpoints)
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -253,6 +293,7 @@ Records:
 - ``clock_route.rst``: the clock nets routed first and held, the trunk plan of nine roots, stale guides and RSZ-0074, and the hresetn synchronizer.
 - ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
 - ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
+- ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10, strip-7).
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is

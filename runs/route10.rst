@@ -1,0 +1,158 @@
+Repair rounds with their own diodes (route-9, strip-6, route-10, strip-7)
+=========================================================================
+
+These runs start from the detailed routes of route-8 and strip-5
+(``runs/release_run2.rst``), kept in the stage cache, and run the repair
+rounds again with the flow changed three times in one session. The base ran
+with 8 threads and the strip with 6, side by side, by ``make final views``
+for each outline.
+
+- **route-9, strip-6** (commit 6f72b63): the antenna diodes go in with each
+  repair round's own edits and share its route; only the clock round routes
+  again for diodes alone. Stopped in the second repair round (base) and in
+  the second round's extraction (strip), since the first rounds' routes came
+  out far slower than their own views said (below).
+- **route-10, strip-7** (commits 257f4a6 and 4765ee8): as route-9, with the
+  placement estimate for the nets that the repair changes, old guides back
+  for detoured nets, diodes without their row neighbours' nets, and no buffer
+  removal in the setup repair.
+
+Why the diodes moved into the repair rounds
+-------------------------------------------
+
+In route-8 and strip-5 each antenna round after a repair round's route cost
+19 to 41 minutes, and the base's first round was not done after 90. A
+trial on route-8's detailed route (a scratch script: ``check_antennas``,
+then ``add_antenna_diodes`` of ``flow/antennas.tcl``) compared every net's
+guides before and after the round's incremental global route: 181 antenna
+nets, 360 diodes, and exactly 181 nets with new guides. So the router is not
+handed more nets than the round takes up; its cost is its own. In the strip's
+logs each such route begins with pin access of the whole block (3 to 4
+minutes) and then runs 10 to 14 iterations from 11,000 to 18,000 markers,
+whatever it routes. A round's diodes therefore now share the route of the
+round's edits, and only the last round loops.
+
+The antenna nets fell round by round without any route of their own
+(route-9): 181 before the base's first round, 54 after its route (30 of them
+named before, 285 diodes on 64 pins in the second round), 16 after the
+second round's route. The strip went from 174 to 64 after its first round.
+The first round took 2,330 s (base) and 4,448 s (strip), each with one
+restart on a pin without an access point (DRT-1231).
+
+What the first rounds of route-9 and strip-6 broke
+--------------------------------------------------
+
+Sign-off's extraction of the first round's routed database, read by the
+second round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9
+     - strip-6
+   * - setup at ss on sign-off's extraction, before the first round
+     - -0.369 ns
+     - -0.121 ns
+   * - after the first round's clock balance, before its repair
+     - -0.348 ns
+     - -0.184 ns
+   * - after the first round's repair, in its own view
+     - +0.054 ns
+     - -0.004 ns
+   * - after the first round's route, in its own view
+     - -0.120 ns
+     - -0.048 ns
+   * - sign-off's extraction of the first round's route
+     - -1.830 ns (TNS -31.8 ns)
+     - -1.372 ns (TNS -27.3 ns)
+
+Two causes, traced on the saved databases:
+
+- The repair ran on sign-off's SPEF alone, so it took each net that it
+  changed as having no wire (EST-0027, wire load models). In route-9 it
+  cloned the buffer behind ``cfg_weight_r[1]`` twice, at x 1,874 and 1,957 um,
+  1.3 mm from the register at x 625 um, and that net then carried 0.575 pF
+  (2.36 ns of slope at ss) on an sdfrtp_4; repair_design left a clkbuf_1
+  (``wire16679``) 750 um from its loads, on 232 fF with a 4.23 ns slope.
+  The second round's repair, which saw those wires, took the base only from
+  -1.783 to -1.345 ns.
+- The round's incremental global route gave 594 of the strip's 3,641
+  taken-up nets new guides, and 237 of them guides more than 1.5 times as
+  long (134.6 mm more in all): SRAM read data nets and a pix_clk trunk net
+  (``pix_clk_trunk_23_out``, 1.2 to 4.6 mm of guides). The read data net
+  ``u_phasor_ram0.macro_read_data[19]`` went from 736 um of wire to 3,128 um,
+  and its buf_4 from no slew violation to 3.03 ns. The base had 526 and 198
+  such nets. The other 3,047 taken-up nets kept their guides.
+
+A third cause made it worse: the round took up the nets of every cell within
+3 um of each new diode in its row, as it does for new logic cells, which put
+3,237 nets into the strip's route instead of about 2,600.
+
+The changes of route-10 and strip-7
+-----------------------------------
+
+- ``flow/eco.tcl`` runs ``estimate_parasitics -placement`` and reads the
+  extraction over it, after the clock balance and before the repair. A trial
+  on strip-5's route gave the same WNS with and without the estimate under
+  the extraction, and no EST-0027; its repair (with ``-skip_gate_cloning`` in
+  both) then ended at -0.081 ns where the blind one had ended at
+  +0.017 ns. With the estimate in place during
+  the balance's swaps, the repair stopped with EST-0104 (inconsistent
+  parasitics state), hence the order.
+- ``flow/guide_restore.tcl`` keeps each net's guides and pins from before the
+  round's edits, and a net with the same pins whose new guides are more than
+  1.5 times as long (plus 50 um) gets the old ones back (``flow/eco.tcl`` and
+  ``flow/eco_clock.tcl``). A trial restored one net's 16 guides after they
+  had been replaced by one large box.
+- A diode's row neighbours keep their wires.
+- The setup repair runs with ``-skip_buffer_removal``: with the estimate,
+  route-10's first try removed buffers and stopped with GRT-0703 (no segment
+  at the pin position) when the global router merged the two nets' routes.
+  strip-7's first round ran before this flag and removed no buffer.
+
+First rounds of route-10 and strip-7
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-10
+     - strip-7
+   * - setup at ss after the round's clock balance, before its repair
+     - -0.348 ns (24 endpoints)
+     - -0.184 ns (25 endpoints)
+   * - after the round's repair, in its own view with estimates
+     - -0.169 ns (7 endpoints)
+     - -0.145 ns (4 endpoints)
+   * - buffers inserted, gates cloned by the setup repair
+     - 36, 1
+     - 4, 0
+   * - hold buffers
+     - 49
+     - 67
+   * - antenna diodes
+     - 360
+     - 363
+   * - cells new, resized or moved; nets routed again
+     - 930; 2,658
+     - 966; 2,594
+   * - detoured nets given their old guides back
+     - 121 (16.3 mm of guides)
+     - 128 (15.3 mm of guides)
+
+Stage stamps
+------------
+
+``flow/guides.tcl`` is an input of the global and detailed route stages.
+Its first version of the guide restore put the new procedures there, so both
+stages started again in both outlines. They were stopped, the procedures
+moved to ``flow/guide_restore.tcl`` and ``flow/guides.tcl`` restored to its
+committed text. The global route stage then ran again in each outline, with
+the restored file, and wrote a database byte-identical to the one of the run
+with the changed file (``cmp``), so the stage is deterministic. The detailed
+route stages' stamps, deleted when they had started, were written again by
+the stage's own digest command over route-8's and strip-5's detailed routes,
+which their runs had left in place. Those routes were not made again in this
+session.

@@ -35,9 +35,13 @@ empty build were stopped before any sign-off step: the first (commit
 second (commit 28f80f1, route-8 and strip-5, `runs/release_run2.rst`) in the
 base's first repair round and in the strip's sign-off, whose DRC had not
 ended. That strip sign-off met hold in every mode, shift and capture
-included, and missed setup by 0.045 ns at one endpoint in func at ss. The repair rounds' antenna routes take an hour or more
-each, so the whole run does not fit in one session. The figures below are
-still release 1.0's.
+included, and missed setup by 0.045 ns at one endpoint in func at ss. The repair rounds' antenna routes took an hour or more
+each. The repair rounds now put their antenna diodes in with their own
+edits, estimate the nets they change, and give detoured nets their old
+guides back; they were run again from route-8's and strip-5's detailed
+routes (route-10 and strip-7, commit 4765ee8, `runs/route10.rst`) and had
+not reached the GDS when this was written. The figures below are still
+release 1.0's.
 
 ## Targets and results
 
@@ -204,16 +208,25 @@ Known weaknesses:
 - The base's detailed route took 8,886 s in route-8, an hour of it on one
   cluster of about 60 markers that few workers served (`runs/release_run2.rst`).
   The cause was not traced.
-- In the first empty-build run, every antenna round after a detailed route
-  (`repair_antennas`, then the router) routed most of the design again:
-  23,415 markers in the first iteration after 746 diodes in the strip, and
-  single workers of 38 minutes in its last iterations. The flow now places
-  the diodes itself and routes only their nets, in the repair rounds
-  (`flow/antennas.tcl`, about 4 minutes a round in trials on a first route).
-  On the repair rounds' databases of route-8 and strip-5 those routes were
-  far slower: 19 to 41 minutes a round in the strip (178, 40, 24, 11 and 6
-  antenna nets in its first five rounds), and over 90 minutes for the base's
-  first round of 183 nets (`runs/release_run2.rst`). The cause was not traced.
+- Every detailed route on a routed block costs 20 to 40 minutes whatever it
+  routes: pin access of the whole block, then 10 to 14 iterations from
+  11,000 to 18,000 markers (strip-5's antenna rounds took 19 to 41 minutes
+  each, and the base's first was not done after 90). So the repair rounds
+  carry the diodes for their input's antenna faults with their own edits,
+  and only the clock round routes again for diodes alone
+  (`flow/antennas.tcl`). In route-9 the antenna nets fell from 181 to 54 to
+  16 over two rounds that way (`runs/route10.rst`).
+- A repair round's own view is not sign-off's. The nets it reroutes are read
+  with placement estimates, and its incremental global route can lay a
+  taken-up net far around congestion: route-9 and strip-6 read -0.05 to
+  -0.12 ns in the rounds' views and -1.83 and -1.37 ns on sign-off's
+  extraction. The rounds now estimate changed nets and give a net its old
+  guides back when its new ones are over 1.5 times as long; whether that is
+  enough was not known when this was written.
+- Each repair round's detailed route stops once with DRT-1231 on the same
+  pin (`u_lattice.low_term[133]/RESET_B` in the base,
+  `u_psum_ctrl.stored_q[68]/RESET_B` in the strip) and starts again, about
+  12 minutes lost a round. The cause was not traced.
 - The hresetn synchronizer meets its 12 ns bound by +0.01 ns (strip trial)
   and +0.20 ns (route-8) at global route, and its capture-mode hold at ff
   was +0.01 ns on route-8's global route estimate. The padded crossing into
@@ -247,8 +260,8 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make check-floorplan # own check: floorplan, pins, scan chains and the outline's utilization and aspect
                          # (CHECK_ODB; check-floorplan-bad and check-floorplan-outline-bad: its bad cases)
     make guide-check     # own check: every pin of a routed net inside its guides (guide-check-bad: its bad case)
-    make eco         # repair on sign-off's own extraction of the routed database, incremental route
-                     # with antenna diodes (flow/antennas.tcl)
+    make eco         # repair on sign-off's own extraction of the routed database, with antenna diodes
+                     # (flow/antennas.tcl), incremental route
                      # (eco2 and eco3: further rounds on the extraction of the round before)
     make eco4        # the clock round: skew of the worst setup paths, spread leaves, slew nets
     make final       # all of the above, then fill, final database, netlist and GDS
