@@ -324,7 +324,11 @@ proc destroy_wires { names } {
 destroy_wires [dict keys $touched]
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-restore_detoured_guides $guides_before [dict keys $touched]
+# Every net, not only those taken up: the router also reroutes nets
+# through congested gcells and takes up their wires (net10763 and
+# u_phasor_ram0.macro_read_data[22] in strip-7's first round, 1.0 to 3.1 and
+# 3.9 mm of guides, a buf_12 then on 0.433 pF).
+restore_detoured_guides $guides_before [dict keys $guides_before]
 foreach entry $saved_rules {
   lassign $entry net rule
   $net setNonDefaultRule $rule

@@ -549,7 +549,11 @@ foreach name [dict keys $touched_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-restore_detoured_guides $guides_before [dict keys $touched_nets]
+# Every net, not only those taken up: the router also reroutes nets
+# through congested gcells and takes up their wires (net10763 and
+# u_phasor_ram0.macro_read_data[22] in strip-7's first round, 1.0 to 3.1 and
+# 3.9 mm of guides, a buf_12 then on 0.433 pF).
+restore_detoured_guides $guides_before [dict keys $guides_before]
 puts "clock round: $swaps clock cell swaps, $clones leaf buffers added, $stranded diodes moved, $upsized drivers upsized,\
  $moved cells moved, [dict size $touched_nets] nets to route again"
 set end_state [timing_state]

@@ -8,8 +8,10 @@
 # round's own view read -0.05 ns. So each round snapshots the guides and the
 # pins of every net before its edits, and a net that ends the round with the
 # pins it had and guides more than guide_detour times as long (plus 50 um)
-# gets its old guides back. The detailed router mends a guide that misses a
-# pin of a cell that moved.
+# gets its old guides back. The incremental route also reroutes nets that
+# the round did not take up, where they cross congested gcells, and takes up
+# their wires, so every net is compared. The detailed router mends a guide
+# that misses a pin of a cell that moved.
 set guide_detour 1.5
 proc guide_length { guides } {
   set sum 0
