@@ -255,7 +255,7 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
    * - route-10
      - as route-9, with estimates for changed nets and detoured guides restored
-     - repair rounds, running when recorded
+     - first repair round's route, stopped
      - -0.169 (first round's view after its repair, with estimates)
      - -0.5 (7 endpoints)
      - not recorded
@@ -265,12 +265,12 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
    * - strip-7
      - as strip-6, with the changes of route-10
-     - repair rounds, running when recorded
-     - -0.145 (as route-10)
-     - -0.2 (4 endpoints)
-     - not recorded
+     - second repair round, stopped
+     - -0.922 (second round's view of sign-off's extraction of the first round)
+     - -11.7
+     - -0.116
      - n/a
-     - not recorded
+     - 0 router markers, 58 antenna nets after the first round
      - not recorded
      - not recorded
 
@@ -293,7 +293,7 @@ Records:
 - ``clock_route.rst``: the clock nets routed first and held, the trunk plan of nine roots, stale guides and RSZ-0074, and the hresetn synchronizer.
 - ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
 - ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
-- ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10, strip-7).
+- ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10, strip-7; route-11, strip-8 started).
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is

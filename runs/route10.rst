@@ -1,5 +1,5 @@
-Repair rounds with their own diodes (route-9, strip-6, route-10, strip-7)
-=========================================================================
+Repair rounds with their own diodes (route-9 to route-11, strip-6 to strip-8)
+=============================================================================
 
 These runs start from the detailed routes of route-8 and strip-5
 (``runs/release_run2.rst``), kept in the stage cache, and run the repair
@@ -16,6 +16,9 @@ for each outline.
   placement estimate for the nets that the repair changes, old guides back
   for detoured nets, diodes without their row neighbours' nets, and no buffer
   removal in the setup repair.
+- **route-11, strip-8** (commit 374769a): as route-10, with old guides back
+  for every detoured net with unchanged pins, not only for the nets the
+  round took up. Started in the first repair round when this was written.
 
 Why the diodes moved into the repair rounds
 -------------------------------------------
@@ -156,3 +159,25 @@ route stages' stamps, deleted when they had started, were written again by
 the stage's own digest command over route-8's and strip-5's detailed routes,
 which their runs had left in place. Those routes were not made again in this
 session.
+
+strip-7's first round on sign-off's extraction
+----------------------------------------------
+
+strip-7's first round ended in 5,103 s (one DRT-1231 restart) with 0 router
+markers, 58 antenna nets and -0.118 ns at one endpoint in its own view.
+Sign-off's extraction of its route, read by the second round, gave
+-0.922 ns (TNS -11.7 ns) and hold -0.116 ns: better than strip-6's
+-1.372 ns, still far from the round's view. route-10 was stopped in its
+first round's route to start route-11, so it has no such figure.
+
+The worst path (``cfg_weight_r[2]`` to ``u_vote.u_score.extra_q[16]``) runs
+through ``net10763``, a buf_12 on 0.433 pF, and the slew list starts with
+``u_phasor_ram0.macro_read_data[22]`` at 2.81 ns. Neither net was taken up
+by the round, and both kept their pins, yet both came out of its
+incremental global route without wires and with guides of 3.1 and 3.9 mm
+(sum of the guides' sides) in place of 1.1 and 1.0 mm, on which the
+detailed router laid them. So the global router reroutes nets through
+congested gcells by itself and takes up their wires, as the strip-6
+comparison already showed (3,641 nets without wires after the route,
+against 3,237 taken up). In strip-7 the guide restore had looked only at
+the nets the round took up; route-11 compares every net.

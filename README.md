@@ -38,9 +38,12 @@ ended. That strip sign-off met hold in every mode, shift and capture
 included, and missed setup by 0.045 ns at one endpoint in func at ss. The repair rounds' antenna routes took an hour or more
 each. The repair rounds now put their antenna diodes in with their own
 edits, estimate the nets they change, and give detoured nets their old
-guides back; they were run again from route-8's and strip-5's detailed
-routes (route-10 and strip-7, commit 4765ee8, `runs/route10.rst`) and had
-not reached the GDS when this was written. The figures below are still
+guides back. Run again from strip-5's detailed route, the first such round
+(strip-7, commit 4765ee8, `runs/route10.rst`) read -0.118 ns in its own
+view and -0.922 ns on sign-off's extraction, since the global router had
+also detoured nets that the round had not taken up. Route-11 and strip-8
+(commit 374769a) restore those too; they had not ended their first rounds
+when this was written. The figures below are still
 release 1.0's.
 
 ## Targets and results
@@ -220,9 +223,10 @@ Known weaknesses:
   with placement estimates, and its incremental global route can lay a
   taken-up net far around congestion: route-9 and strip-6 read -0.05 to
   -0.12 ns in the rounds' views and -1.83 and -1.37 ns on sign-off's
-  extraction. The rounds now estimate changed nets and give a net its old
-  guides back when its new ones are over 1.5 times as long; whether that is
-  enough was not known when this was written.
+  extraction, and strip-7, with estimates and the taken-up nets' guides
+  restored, -0.922 ns. The rounds now give every net with unchanged pins its
+  old guides back when its new ones are over 1.5 times as long; whether that
+  is enough was not known when this was written.
 - Each repair round's detailed route stops once with DRT-1231 on the same
   pin (`u_lattice.low_term[133]/RESET_B` in the base,
   `u_psum_ctrl.stored_q[68]/RESET_B` in the strip) and starts again, about
