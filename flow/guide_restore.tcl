@@ -7,7 +7,7 @@
 # sign-off's extraction of the routed round read -1.37 ns at ss where the
 # round's own view read -0.05 ns. So each round snapshots the guides and the
 # pins of every net before its edits, and a net that ends the round with the
-# pins it had and guides more than guide_detour times as long (plus 50 um)
+# pins it had (diodes aside) and guides more than guide_detour times as long (plus 50 um)
 # gets its old guides back. The incremental route also reroutes nets that
 # the round did not take up, where they cross congested gcells, and takes up
 # their wires, so every net is compared. The detailed router mends a guide
@@ -21,10 +21,19 @@ proc guide_length { guides } {
   }
   return $sum
 }
+# A net's pins other than antenna diodes: a round puts its diodes on the
+# long nets, and strip-8's first round still let the router detour 59 nets,
+# among them net10763 (1.1 to 3.1 mm of guides) and a pix_clk trunk net,
+# whose only new pins were diodes. A diode stands beside the gate it
+# guards, inside the gate's old guides or next to them.
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if { [string match *__diode_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
   }
   return [lsort $pins]
 }
