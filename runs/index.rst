@@ -293,7 +293,7 @@ Records:
 - ``clock_route.rst``: the clock nets routed first and held, the trunk plan of nine roots, stale guides and RSZ-0074, and the hresetn synchronizer.
 - ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
 - ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
-- ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10, strip-7; route-11, strip-8 started).
+- ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10 to route-12, strip-7 to strip-9).
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is

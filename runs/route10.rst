@@ -1,4 +1,4 @@
-Repair rounds with their own diodes (route-9 to route-11, strip-6 to strip-8)
+Repair rounds with their own diodes (route-9 to route-12, strip-6 to strip-9)
 =============================================================================
 
 These runs start from the detailed routes of route-8 and strip-5
@@ -18,7 +18,10 @@ for each outline.
   removal in the setup repair.
 - **route-11, strip-8** (commit 374769a): as route-10, with old guides back
   for every detoured net with unchanged pins, not only for the nets the
-  round took up. Started in the first repair round when this was written.
+  round took up. Stopped in the first round's route (below).
+- **route-12, strip-9** (commit eb9dbaa): as route-11, with antenna diodes
+  left out of the pin comparison. Started in the first repair round when
+  this was written.
 
 Why the diodes moved into the repair rounds
 -------------------------------------------
@@ -181,3 +184,18 @@ congested gcells by itself and takes up their wires, as the strip-6
 comparison already showed (3,641 nets without wires after the route,
 against 3,237 taken up). In strip-7 the guide restore had looked only at
 the nets the round took up; route-11 compares every net.
+
+route-11 and strip-8
+--------------------
+
+The wider restore gave 144 nets (base, 35.3 mm of guides) and 156 nets
+(strip, 47.3 mm) their old guides back, against 121 and 128 in route-10 and
+strip-7. Compared with strip-5's detailed route, strip-8's database after
+the incremental global route still held 59 nets with guides over 1.5 times
+as long (48.5 mm more in all, against 134.6 mm in strip-6). A scratch
+comparison of their pins found 52 whose only new pins were the round's
+antenna diodes, among them ``net10763`` (1.1 to 3.1 mm) and
+``pix_clk_trunk_32_out`` (1.2 to 3.5 mm), and 7 with pin swaps or new hold
+buffers. So both runs were stopped in their first round's route, and
+route-12 and strip-9 leave diodes out of the comparison: a diode stands
+beside the gate it guards.

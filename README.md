@@ -41,9 +41,9 @@ edits, estimate the nets they change, and give detoured nets their old
 guides back. Run again from strip-5's detailed route, the first such round
 (strip-7, commit 4765ee8, `runs/route10.rst`) read -0.118 ns in its own
 view and -0.922 ns on sign-off's extraction, since the global router had
-also detoured nets that the round had not taken up. Route-11 and strip-8
-(commit 374769a) restore those too; they had not ended their first rounds
-when this was written. The figures below are still
+also detoured nets that the round had not taken up. Route-12 and strip-9
+(commit eb9dbaa) restore those too, and nets whose only new pins are
+diodes; they had not ended their first rounds when this was written. The figures below are still
 release 1.0's.
 
 ## Targets and results
