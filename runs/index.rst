@@ -273,6 +273,46 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers, 58 antenna nets after the first round
      - not recorded
      - not recorded
+   * - route-11
+     - as route-10, guides restored on every net with unchanged pins
+     - first repair round's route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
+   * - strip-8
+     - as strip-7, with the change of route-11
+     - first repair round's route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
+   * - route-12
+     - as route-11, diodes left out of the pin comparison
+     - first repair round, running when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
+   * - strip-9
+     - as strip-8, with the change of route-12
+     - first repair round, running when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
 
 Records:
 
