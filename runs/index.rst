@@ -295,7 +295,7 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
    * - route-12
      - as route-11, diodes left out of the pin comparison
-     - first repair round, running when recorded
+     - first repair round's route, stopped (6 nets with detoured guides left)
      - not recorded
      - not recorded
      - not recorded
@@ -305,7 +305,7 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
    * - strip-9
      - as strip-8, with the change of route-12
-     - first repair round, running when recorded
+     - first repair round's route, stopped (7 nets with detoured guides left)
      - not recorded
      - not recorded
      - not recorded

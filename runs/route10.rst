@@ -20,8 +20,8 @@ for each outline.
   for every detoured net with unchanged pins, not only for the nets the
   round took up. Stopped in the first round's route (below).
 - **route-12, strip-9** (commit eb9dbaa): as route-11, with antenna diodes
-  left out of the pin comparison. Started in the first repair round when
-  this was written.
+  left out of the pin comparison. Stopped in the first round's detailed
+  route at the end of the session (below).
 
 Why the diodes moved into the repair rounds
 -------------------------------------------
@@ -199,3 +199,16 @@ antenna diodes, among them ``net10763`` (1.1 to 3.1 mm) and
 buffers. So both runs were stopped in their first round's route, and
 route-12 and strip-9 leave diodes out of the comparison: a diode stands
 beside the gate it guards.
+
+route-12 and strip-9, first rounds' global route
+------------------------------------------------
+
+With diodes left out of the pin comparison the first rounds gave 164 nets
+(base, 46.4 mm of guides) and 208 nets (strip, 92.0 mm) their old guides
+back. The same comparison with the detailed routes of route-8 and strip-5
+(a scratch dump of every net's guides) then found 6 nets (base, 0.6 mm more
+in all) and 7 nets (strip, 3.8 mm, ``net10766`` the longest at 1.1 to
+2.7 mm) with guides over 1.5 times as long, against 198 and 237 in route-9
+and strip-6. Both runs were stopped in their first round's detailed route
+at the end of the session, so sign-off's extraction of their routes has not
+been read.

@@ -43,7 +43,9 @@ guides back. Run again from strip-5's detailed route, the first such round
 view and -0.922 ns on sign-off's extraction, since the global router had
 also detoured nets that the round had not taken up. Route-12 and strip-9
 (commit eb9dbaa) restore those too, and nets whose only new pins are
-diodes; they had not ended their first rounds when this was written. The figures below are still
+diodes, which left 6 and 7 detoured nets after their first rounds' global
+route (198 and 237 in route-9 and strip-6). They were stopped in that
+round's detailed route, so sign-off's extraction of them has not been read. The figures below are still
 release 1.0's.
 
 ## Targets and results
