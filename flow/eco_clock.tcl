@@ -553,6 +553,13 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # through congested gcells and takes up their wires (net10763 and
 # u_phasor_ram0.macro_read_data[22] in strip-7's first round, 1.0 to 3.1 and
 # 3.9 mm of guides, a buf_12 then on 0.433 pF).
+# This round judges its swaps with the wires of the nets it changes taken as
+# they were, so a net that keeps its pins (diodes aside) keeps its guides
+# unless the new ones are no more than 50 um longer. With the repair
+# rounds' 1.5, strip-10's round gave net10766 (960 um, on its worst path)
+# guides 1.47 times as long for two diodes, and sign-off read 0.137 ns more
+# on that path than the round had: -0.084 ns where the round read +0.030 ns.
+set guide_detour 1.0
 restore_detoured_guides $guides_before [dict keys $guides_before]
 puts "clock round: $swaps clock cell swaps, $clones leaf buffers added, $stranded diodes moved, $upsized drivers upsized,\
  $moved cells moved, [dict size $touched_nets] nets to route again"
