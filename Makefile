@@ -312,12 +312,12 @@ eco3: eco2
 # The clock round (flow/eco_clock.tcl) comes last, on sign-off's extraction
 # of the last repair round: it moves the clock of the worst setup paths,
 # splits spread clock leaves and repairs slew and capacitance, with no clock
-# balance and no setup or hold repair after it. In the strip every repair round after the second stops in
-# repair_timing with RSZ-0074 (the global route of net _21041_ reaches one
-# of its pins): its third round in strip-2, and a repair round after its
-# clock round. So each outline names the repair round that the clock round
-# follows, and the strip ends with the clock round.
-ECO_REPAIR_LAST_base = eco3
+# balance and no setup or hold repair after it. A third repair round stops
+# in repair_timing with RSZ-0074 (the global route of a net reaches one of
+# its two pins): in the strip on net _21041_ (strip-2), in the base on net
+# _10775_ at _35058_/X (route-13). So both outlines follow their second
+# repair round with the clock round; eco3 stays as a target.
+ECO_REPAIR_LAST_base = eco2
 ECO_REPAIR_LAST_strip = eco2
 ECO_RESULT_eco2 = 5_3_eco
 ECO_RESULT_eco3 = 5_4_eco
