@@ -17,13 +17,13 @@ Status
 ------
 
 The sign-off state of each revision is given in the README, sections Targets
-and results and Release 1.0: the base is signed off, the strip is not.
-Measured figures name the run they come from: route-6c (route-6 after its
-repair rounds and the clock round) for the base, strip-2c for the strip,
-both from the release run of ``make signoff``. Note that the strip's pix_clk
-tree misses its limits (4.128 ns of insertion and 1.112 ns of skew at ss in
-strip-2c), so one of its port registers is 0.830 ns from the mean that the
-budgets count from, not within 0.5 ns.
+and results and Releases. Measured figures name the run they come from:
+route-6c (release 1.0's base, after its repair rounds and the clock round)
+for the base, and strip-11 (the third release run's strip, with its clock
+round run again) for the strip. The base views were signed off with
+``hresetn`` at 6 ns of input delay and without hold on the crossings in
+shift and capture; the strip views with the AHB inputs' 9 ns and those hold
+checks, and the strip ends with one tool item open.
 
 Outlines
 --------
@@ -173,31 +173,31 @@ against the figures below.
    * - Clock
      - Corner
      - base, route-6c (ns)
-     - strip, strip-2c (ns)
+     - strip, strip-11 (ns)
    * - pix_clk
      - ss_100C_1v60
      - 3.450
-     - 3.704
+     - 3.277
    * - pix_clk
      - tt_025C_1v80
      - 1.925
-     - 2.074
+     - 1.834
    * - pix_clk
      - ff_n40C_1v95
      - 1.263
-     - 1.357
+     - 1.205
    * - hclk
      - ss_100C_1v60
      - 3.295
-     - 3.331
+     - 1.583
    * - hclk
      - tt_025C_1v80
      - 1.819
-     - 1.828
+     - 0.872
    * - hclk
      - ff_n40C_1v95
      - 1.191
-     - 1.196
+     - 0.582
 
 The figures come from ``make clock-report`` (``scripts/clock_report.tcl``) on
 the final database and sign-off's extracted parasitics, as ``make signoff``
@@ -328,10 +328,12 @@ from the input delay, so the path from the pin to the synchronizer has
 3 ns. The flow places that synchronizer beside the pin. In shift and capture
 the tester drives ``hresetn`` on pix_clk's budget.
 
-The views of release 1.0 were judged with 6 ns of input delay on
-``hresetn``, not 9 ns, and without a hold check on the paths between the
-clocks in shift and capture (base signed off, strip open). A top that uses
-them must deliver ``hresetn`` within 6 ns of the hclk edge.
+The base views (release 1.0's route-6c) were signed off with 6 ns of input
+delay on ``hresetn``, not 9 ns, and without a hold check on the paths
+between the clocks in shift and capture, so a top that uses them must
+deliver ``hresetn`` within 6 ns of the hclk edge. The strip views
+(strip-11) were judged at 9 ns, with +0.159 ns left on the path to the
+synchronizer at ss.
 
 The pixel link never stalls. ``pixel_ready`` is high whenever the pix_clk
 side is out of reset, so the readout must not rely on backpressure. The depth
@@ -406,9 +408,9 @@ adds to it, and the chip budget must allow for it.
    * - base (route-6c)
      - 0.80 and 4,199.46
      - 7.68 mV (0.43 %)
-   * - strip (strip-2c)
+   * - strip (strip-11)
      - 0.80 and 3,677.36
-     - 6.13 mV (0.34 %)
+     - 6.09 mV (0.34 %)
 
 Timing models
 -------------

@@ -313,6 +313,36 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
      - not recorded
      - not recorded
+   * - route-13
+     - third release run (``make signoff`` from an empty build, commit a82722f), base; clock round after the second repair round (commit 2c4a1fd)
+     - clock round's detailed route, stopped at 53 markers; third repair round stopped with RSZ-0074
+     - -0.235 (sign-off's extraction of the second round), +0.035 in the clock round's view
+     - -0.757 (second round, sign-off's extraction)
+     - +0.003 (same)
+     - 0 (global route)
+     - not reached
+     - not recorded
+     - not recorded
+   * - strip-10
+     - third release run, strip
+     - GDS, views and ``signoff run`` (SIGNOFF FAIL: stale pending row, old views; setup open)
+     - -0.084 (sign-off)
+     - -0.084 (1 endpoint)
+     - +0.012
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 552,800 (cells 493,000, taps 59,800)
+     - 49.35 %
+   * - strip-11
+     - strip-10 with the clock round run again, old guides kept beyond +50 um (commit 02fbee6)
+     - GDS, views and ``OUTLINES=strip make signoff`` at 3c312b3: SIGNOFF OPEN (tool item only)
+     - +0.036 (sign-off)
+     - 0
+     - +0.012
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 552,800 (cells 493,000, taps 59,800)
+     - 49.35 %
 
 Records:
 
@@ -334,7 +364,8 @@ Records:
 - ``release_run1.rst``: the first run of ``make signoff`` from an empty build with the held clock routes (route-7, strip-4), and where its time goes.
 - ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
 - ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10 to route-12, strip-7 to strip-9).
+- ``release_run3.rst``: the third run of ``make signoff`` from an empty build (route-13, strip-10), the clock round's reroute that cost strip-10 its setup, and strip-11's sign-off.
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
 wires of route-6c are ``base_route.png``; strip-2's placement is
-``strip_place.png``, and strip-2c's wires are ``strip_route.png``.
+``strip_place.png``, and strip-11's wires are ``strip_route.png``.

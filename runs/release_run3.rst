@@ -1,5 +1,5 @@
 Third release run: both outlines from an empty build (route-13, strip-10, strip-11)
-==================================================================================
+===================================================================================
 
 ``make signoff`` ran from commit a82722f on a new machine, with an empty
 build folder (``build/`` linked to an empty cache folder): the base with 8
@@ -49,16 +49,16 @@ From the stage logs (``done in``), in seconds:
      - 150, 3,104
      - 136, 1,795
    * - second repair round
-     - 145, BASE_ECO2
+     - 145, 3,363
      - 147, 1,232
    * - third repair round
-     - BASE_ECO3
+     - 141, stopped in its repair (RSZ-0074)
      - not in the strip's chain
    * - clock round
-     - BASE_ECO4
+     - 134, not ended
      - 139, 1,278
    * - final, GDS, views
-     - BASE_FINAL
+     - not reached
      - 45, 11, about 230
 
 The strip's layout took 145 minutes from the start and its sign-off with
@@ -93,8 +93,8 @@ route against sign-off's extraction of that route, read by the next round:
      - -0.118 ns
      - -0.217 ns (TNS -0.42)
    * - second repair round
-     - BASE_ECO2_OWN
-     - BASE_ECO2_SO
+     - -0.172 ns (TNS -0.41)
+     - -0.235 ns (TNS -0.76)
      - -0.158 ns after its repair
      - -0.203 ns (TNS -0.33)
 
@@ -185,9 +185,95 @@ sign-off of strip-11 is in the section on the final ``make signoff`` below.
 Route-13
 --------
 
-ROUTE13
+The base's first repair round took 3,104 s and its second 3,363 s, each
+with DRT-1231 restarts (one and two). Its third round stopped in
+repair_timing:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_35058_/X' and net '_10775_' at grid (2045850, 631350): found route to 1 pins, expected 2
+
+That is the tool failure that had kept the strip at two repair rounds since
+strip-2, so the base's clock round now follows its second round too
+(``ECO_REPAIR_LAST_base``, commit 2c4a1fd), and ``make final views
+OUTLINE=base`` went on from there. The clock round read -0.235 ns and made
+three swaps:
+
+::
+
+    clock round: skew round 1, clock_balance_648 from sky130_fd_sc_hd__clkbuf_2 to sky130_fd_sc_hd__clkdlybuf4s15_1, setup WNS -0.178 ns, TNS -0.560 ns, hold WNS 0.003 ns, pix_clk 3.732 ns latest with 0.536 ns skew at ss
+    clock round: skew round 2, clock_balance_361 from sky130_fd_sc_hd__clkdlybuf4s15_1 to sky130_fd_sc_hd__clkbuf_2, setup WNS -0.038 ns, TNS -0.038 ns, hold WNS 0.003 ns, pix_clk 3.732 ns latest with 0.536 ns skew at ss
+    clock round: skew round 3, clkbuf_0_u_lattice.u_data_gate.u_cell_clone2_out from sky130_fd_sc_hd__clkbuf_16 to sky130_fd_sc_hd__clkbuf_8, setup WNS 0.035 ns, TNS 0.000 ns, hold WNS 0.003 ns, pix_clk 3.842 ns latest with 0.645 ns skew at ss
+
+The round bounds the skew (0.65 ns) and hold, not the insertion delay, so
+its third swap took the latest pix_clk leaf to 3.842 ns in its own view,
+over the specification's 3.8 ns at ss.
+
+Its detailed route then fell from 936 to 80 markers in ten iterations and
+stayed at 53 to 55 for several more, each 6 to 13 minutes long with one
+worker busy (cpu time equal to elapsed time), as in route-8's first
+detailed route. It was stopped at the end of the session, so route-13 has
+no final database and no verdict. On sign-off's extraction of its second
+round, ``hresetn`` to ``u_cfg_sync.u_hclk_reset_sync.meta_q/D`` met its
+12 ns bound by +0.25 ns at ss (the flow's report, not a sign-off run).
+
+Strip-11's sign-off
+-------------------
+
+``OUTLINES=strip make signoff`` at commit 3c312b3 (strip-11's views and the
+pending list committed), with the stage cache of this run: every stage was
+up to date, so only ``signoff run`` and the own checks ran.
+
+::
+
+    SIGNOFF OPEN dpu_strip (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's ``report.json``)
+     - Strip-11
+   * - setup, worst over modes and corners
+     - +0.036 ns (func, ss)
+   * - hold, worst over modes and corners
+     - +0.012 ns (capture and shift at ff, ``u_cfg_sync.u_hclk_reset_sync.meta_q``)
+   * - hold in func at ss, tt, ff
+     - +0.372, +0.154, +0.070 ns
+   * - ``hresetn`` at 9 ns to its synchronizer, func at ss
+     - +0.159 ns
+   * - pix_clk mean arrival at ss, clock skew, port skew
+     - 3.277 ns, 0.575 ns, 0.404 ns
+   * - power, workload run at tt
+     - 85.26 mW
+   * - static IR drop, worst rail
+     - 6.09 mV (0.34 %)
+   * - utilization, wire length, vias
+     - 49.35 %, 3,024,370 um, 394,078
+   * - DRC, router markers
+     - 0, 0
+
+The open item is the tool row of ``signoff/pending``: the ss extraction reads
+``HRDATA[19]`` as partial, and ``make spef-nets`` finds every net of it
+whole.
+
+The own checks: the clock report (pix_clk insertion 3.616 ns and skew
+0.604 ns at ss, 2.038 and 0.328 ns at tt, 1.364 and 0.214 ns at ff), scan
+shift through the 8 chains, xcheck (1,124 checks, no unknown output),
+outline (49.35 %, aspect 2.1867) and spef-nets (42,573 nets whole) passed.
+The pin comparison failed because it could not run: it reads the base's
+final DEF, which route-13 never wrote, so ``make signoff`` ended with
+status 1. Run by hand against a DEF of route-13's second repair round
+(``make pin-compare PIN_BASE_DEF=build/flow/base/5_3_eco_pins.def``; the
+flow fixes the pins at the floorplan and no later stage moves them), it
+passed: 103 north, 91 south, 18 west and 36 east pins, 2 supply.
 
 Not run or not checked
 ----------------------
 
-- The layout pictures were not made again.
+- Route-13 has no final database, no views and no verdict.
+- The base picture was not made again; ``strip_route.png`` is strip-11's.
+- The strip sign-off ran from the stage cache, not from an empty build:
+  strip-11's clock round, final database and views were made after the
+  change of commit 02fbee6, its earlier stages in this run.
+- The DRT-1231 restarts and the base's single-worker route tails were not
+  traced.

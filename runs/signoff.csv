@@ -14,16 +14,16 @@ dpu,synth_cells,34886
 dpu,timed_endpoints,50311
 dpu,wire_length_um,3.12449e+06
 dpu_strip,bench_line_cycles,544
-dpu_strip,cell_area_um2,502240
+dpu_strip,cell_area_um2,492965
 dpu_strip,core_area_um2,6.11897e+06
 dpu_strip,die_area_um2,6.23286e+06
-dpu_strip,excepted_endpoints,3902
+dpu_strip,excepted_endpoints,1306
 dpu_strip,exceptions,16
-dpu_strip,hold_slack_ns,0.061707
+dpu_strip,hold_slack_ns,0.012114
 dpu_strip,max_delays_ns,12
 dpu_strip,period_ns,12.25
-dpu_strip,power_mw,85.8631
-dpu_strip,setup_slack_ns,-0.098502
+dpu_strip,power_mw,85.26
+dpu_strip,setup_slack_ns,0.035743
 dpu_strip,synth_cells,34886
-dpu_strip,timed_endpoints,50317
-dpu_strip,wire_length_um,3.14823e+06
+dpu_strip,timed_endpoints,50344
+dpu_strip,wire_length_um,3.02437e+06

@@ -19,99 +19,87 @@ the design review in `doc/design_review.rst`.
 | Release | Commit | Holds | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | a7706a8 | RTL frozen at 010fe90, the flow of route-6c and strip-2c, both revisions' views, the sign-off configurations and the release record (`runs/release.rst`) | `SIGNOFF PASS dpu` with `hresetn` at 6 ns of input delay, not the AHB inputs' 9 ns, and no hold check on the crossings in shift and capture (run from clean checkouts of aeded0d and 104e3bd); `SIGNOFF OPEN dpu_strip` (setup, pix_clk tree, one tool item) |
+| not released | 3c312b3 | the current flow and RTL (still frozen at 010fe90), strip-11's views in `views/strip`; `views/base` are still release 1.0's route-6c | `SIGNOFF OPEN dpu_strip` with the tool item only (`OUTLINES=strip make signoff`, `runs/release_run3.rst`); the base of this flow (route-13) has no verdict, so no base revision is signed off with `hresetn` at the AHB inputs' 9 ns (miss: route-6c at 9 ns, -1.997 ns on a tree database of the 1.0 flow) |
 
-Release 1.1 is not made yet. Since 1.0 the flow routes the clock nets first
-and holds their routes, builds hclk's tree itself, places the hresetn
-synchronizer at its pin for the AHB inputs' 9 ns, and keeps route guides
-whole for the repair rounds (`runs/clock_route.rst`). The crossings' hold
-exceptions now stand in func only, so shift and capture time the paths
-between the clocks in full, and the flow pads them for hold. The clock plan
-as built is in the specification's clock tree section, and its review added
-DR-21 to DR-26.
+Since 1.0 the flow routes the clock nets first and holds their routes,
+builds hclk's tree itself, places the hresetn synchronizer at its pin for
+the AHB inputs' 9 ns, and keeps route guides whole for the repair rounds
+(`runs/clock_route.rst`). The crossings' hold exceptions stand in func only,
+so shift and capture time the paths between the clocks in full, and the flow
+pads them for hold. The repair rounds carry their own antenna diodes,
+estimate the nets they change and give detoured nets their old guides back
+(`runs/route10.rst`). Both outlines follow their second repair round with
+the clock round, which keeps the old guides of every net it reroutes unless
+the new ones are at most 50 um longer. The clock plan as built is in the
+specification's clock tree section, and its review added DR-21 to DR-26.
+Release 1.1 is not made.
 
-No layout of this flow has a verdict yet. Two runs of `make signoff` from an
-empty build were stopped before any sign-off step: the first (commit
-3ae2e6f, `runs/release_run1.rst`) in the strip's first repair round, the
-second (commit 28f80f1, route-8 and strip-5, `runs/release_run2.rst`) in the
-base's first repair round and in the strip's sign-off, whose DRC had not
-ended. That strip sign-off met hold in every mode, shift and capture
-included, and missed setup by 0.045 ns at one endpoint in func at ss. The repair rounds' antenna routes took an hour or more
-each. The repair rounds now put their antenna diodes in with their own
-edits, estimate the nets they change, and give detoured nets their old
-guides back. Run again from strip-5's detailed route, the first such round
-(strip-7, commit 4765ee8, `runs/route10.rst`) read -0.118 ns in its own
-view and -0.922 ns on sign-off's extraction, since the global router had
-also detoured nets that the round had not taken up. Route-12 and strip-9
-(commit eb9dbaa) restore those too, and nets whose only new pins are
-diodes, which left 6 and 7 detoured nets after their first rounds' global
-route (198 and 237 in route-9 and strip-6). They were stopped in that
-round's detailed route, so sign-off's extraction of them has not been read. The figures below are still
-release 1.0's.
+The third run of `make signoff` from an empty build (`runs/release_run3.rst`)
+laid out the strip in 145 minutes. With the clock round changed after that
+run's first strip sign-off (strip-10, -0.084 ns of setup), strip-11 ends
+`SIGNOFF OPEN dpu_strip: 30 passed; open: parasitics` (`OUTLINES=strip make
+signoff` at commit 3c312b3), with `hresetn` at the AHB inputs' 9 ns and hold
+on the crossings in shift and capture. The one open item is the tool item on
+the ss extraction of one port net. The base of that run (route-13) had no
+verdict when this was written: its third repair round stopped with
+RSZ-0074, and its clock round after the second round was still in its
+detailed route. So the base revision that ships is still release 1.0's
+route-6c, which is not signed off at the AHB inputs' 9 ns on `hresetn`.
 
 ## Targets and results
 
-Release 1.0 (commit a7706a8) ships both revisions, laid out from the same scan
-netlist to a GDS that passes routing, DRC, LVS and antenna. The base outline
-was signed off with weaker constraints than the specification's: `hresetn`
-had 6 ns of input delay, not the AHB inputs' 9 ns, and the crossings had no
-hold check in shift and capture. With those constraints `make signoff` from a
-clean checkout of commit aeded0d ends `SIGNOFF PASS dpu`, and every own check
-passes in the base's own run from 104e3bd. At 9 ns the 1.0 flow misses the
-path from `hresetn` to its pix_clk synchronizer by 1.997 ns (on a tree
-database of that flow; route-6c itself was not timed again), so the base of
-release 1.0 is not signed off to the specification. The strip outline is not
-signed off: it ends `SIGNOFF OPEN dpu_strip`, with setup, its pix_clk tree and
-one tool item open, each in `signoff/pending` with its figure, its cause and
-the attempts behind it. The run is recorded in `runs/release.rst` and its
-figures in `runs/signoff.csv`. Timing is sign-off's, on parasitics extracted
-from the routed layout, in every mode at ss, tt and ff.
+Timing is sign-off's, on parasitics extracted from the routed layout, in
+every mode at ss, tt and ff. The strip column is strip-11, from
+`OUTLINES=strip make signoff` at commit 3c312b3 with the stage cache of the
+third release run (`runs/release_run3.rst`; figures in `runs/signoff.csv`).
+The base column is still release 1.0's route-6c (commit a7706a8, the run of
+`runs/release.rst`), which was signed off with `hresetn` at 6 ns of input
+delay and without hold on the crossings in shift and capture: at the AHB
+inputs' 9 ns the 1.0 flow misses the path from `hresetn` to its pix_clk
+synchronizer by 1.997 ns (on a tree database of that flow; route-6c itself
+was not timed again), so that base is not signed off to the specification.
+Route-13, the base of the current flow, reads +0.25 ns on that path on
+sign-off's extraction of its second repair round (the flow's own report, not
+a sign-off verdict).
 
-- **Base outline, route-6c** (`runs/route6.rst`, `runs/clock_round.rst`), with `hresetn` at 6 ns: `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks pass: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
-- **Strip outline, strip-2c** (`runs/strip.rst`, `runs/clock_round.rst`): `SIGNOFF OPEN dpu_strip (not signed off): 28 passed; open: parasitics, slack, clocks`. The own clock report misses (4.128 ns of insertion, 1.112 ns of skew at ss); scan shift, xcheck, outline, spef-nets and pin-compare pass.
+- **Base outline, route-6c** (release 1.0), with `hresetn` at 6 ns: `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks passed: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
+- **Strip outline, strip-11** (commit 3c312b3): `SIGNOFF OPEN dpu_strip (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record`. The own checks passed: the clock report (pix_clk insertion 3.616 ns and skew 0.604 ns at ss), scan shift through the 8 chains, xcheck, outline (49.35 %) and spef-nets. Pin-compare could not run in that run, since the base had no final DEF; run against route-13's second repair round (`make pin-compare PIN_BASE_DEF=...`, the pins are fixed at the floorplan) it passed.
 
-Route-6c is route-6 after its three repair rounds and a clock round
-(`flow/eco_clock.tcl`, `make eco4`), which moves the clock of the worst
-setup paths, splits the clock leaf of the pixel-reset synchronizer and mends
-the last slew nets, all on sign-off's parasitics. Strip-2c is strip-2 after
-its two repair rounds and the same clock round.
-
-| Target | Limit | Base, route-6c | Strip, strip-2c |
+| Target | Limit | Base, route-6c (release 1.0) | Strip, strip-11 (3c312b3) |
 | --- | --- | --- | --- |
-| cells at synthesis | about 35,000 | 34,886 | same netlist |
-| `hresetn` input delay in sign-off | 9 ns (AHB inputs) | 6 ns (miss; -1.997 ns at 9 ns on a tree database of the 1.0 flow) | 6 ns (miss, also misses at 9 ns) |
-| setup, every mode, ss and ff | 0 ns | +0.028 ns | -0.099 ns at ss in func, 6 endpoints (open) |
-| hold, every mode | 0 ns | +0.049 ns | +0.062 ns |
+| cells at synthesis | about 35,000 | 34,886 | 34,886 (same netlist) |
+| `hresetn` input delay in sign-off | 9 ns (AHB inputs) | 6 ns (miss; -1.997 ns at 9 ns on a tree database of the 1.0 flow) | 9 ns, +0.159 ns to its synchronizer at ss |
+| hold between the clocks in shift and capture | checked | not checked (miss) | checked, met |
+| setup, every mode, ss and ff | 0 ns | +0.028 ns | +0.036 ns |
+| hold, every mode | 0 ns | +0.049 ns | +0.012 ns (capture and shift at ff) |
 | recovery and removal, every mode | 0 ns | met | met |
-| pix_clk insertion delay at ss | 3.8 ns at most | 3.779 ns (2.156 at tt, 1.441 at ff) | 4.128 ns (open) |
-| pix_clk skew at ss | 0.7 ns at most | 0.649 ns | 1.112 ns (open) |
-| clock-pin slew at tt | 150 ps | 140 ps | 133 ps |
-| port registers from the mean clock arrival | 0.5 ns | 0.445 ns | 0.830 ns, 1 of 187 (open) |
+| pix_clk insertion delay at ss | 3.8 ns at most | 3.779 ns (2.156 at tt, 1.441 at ff) | 3.616 ns (2.038 at tt, 1.364 at ff) |
+| pix_clk skew at ss | 0.7 ns at most | 0.649 ns | 0.604 ns |
+| clock-pin slew at tt | 150 ps | 140 ps | 127 ps |
+| port registers from the mean clock arrival | 0.5 ns | 0.445 ns | 0.404 ns |
 | global route overflow | 0 | 0 | 0 |
 | router markers, routing, DRC, LVS | clean | clean | clean |
 | antenna | clean | clean | clean |
-| parasitics complete | every net | pass | HRDATA[21] read as partial at ss only (open, tool item); `make spef-nets` finds every net whole |
+| parasitics complete | every net | pass | HRDATA[19] read as partial at ss only (open, tool item); `make spef-nets` finds every net whole |
 | slew and capacitance | Liberty and SDC limits | met | met |
-| power, workload run, tt | none set | 85.12 mW | 85.86 mW |
-| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.68 mV (0.43 %) | 6.13 mV (0.34 %) |
-| utilization | base 42 % at 5:2, strip 48 % | 43.19 %, aspect 2.4988 | 49.50 % (limit 48 +- 2) |
+| power, workload run, tt | none set | 85.12 mW | 85.26 mW |
+| static IR drop per rail, met5 straps fed at their ends | 3 % | 7.68 mV (0.43 %) | 6.09 mV (0.34 %) |
+| utilization | base 42 % at 5:2, strip 48 % | 43.19 %, aspect 2.4988 | 49.35 % (limit 48 +- 2) |
 | die area (goal) | base 7,200,000 um2, strip 6,232,863 um2 at most | 7,117,593 um2 | 6,232,863 um2 |
 | same logic and ports as the base scan netlist | `[frozen]` | n/a | pass |
-| pins against the base | north, south and west fixed, east in order | n/a | pass (`make pin-compare`) |
+| pins against the base | north, south and west fixed, east in order | n/a | pass against route-13's second repair round (no base final DEF; see above) |
 | bench line cycles | 544 at most | 544 | 544 |
-| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 | 14 of 14; 20 of 20 |
-| line and branch coverage | 90 % | 98.8 % and 97.6 % | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 5 proved unreachable, 28 and 101 proved harmless in func mode | same RTL |
+| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 | bench 15 of 15 items, gate-level 22 of 22 items |
+| line and branch coverage | 90 % | 98.8 % and 97.6 % | 98.8 % and 97.8 % |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 5 proved unreachable, 28 and 101 proved harmless in func mode | 28 of 30, 19 of 20 (same survivors) |
 | scan shift through all 8 chains, final netlist | pass | pass | pass |
 | no unknown control output after reset, final netlist | pass | pass | pass |
 
-`make signoff` ran with `build/` linked to the stage cache of the working
-build, so every stage was up to date and no layout stage ran again; an empty
-build folder builds both outlines again, which was not run for this release.
-In that run the base's scan-shift step could not build its model, because
-the two outlines' runs, started side by side, shared its folder. The base
-was then signed off again on its own, `OUTLINES=base make signoff` from a
-clean checkout of 104e3bd: `SIGNOFF PASS dpu` with the same figures, and
-every own check passed, scan shift included (`runs/release.rst`).
+Release 1.0's `make signoff` ran with `build/` linked to the stage cache of
+its working build, and its base was signed off again on its own from a clean
+checkout of 104e3bd (`runs/release.rst`). Strip-11's stages came from the
+third release run's empty build; only its clock round, final database and
+views were made again after the change of commit 02fbee6.
 
 ## Release 1.0
 
@@ -151,28 +139,30 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
-modes, both outlines taken to the GDS with their hand-off views, and the
-sign-off of the base outline under release 1.0's constraints (`hresetn` at 6 ns). The flow places the pixel pins over the logic
-that takes them, a buffer beside every used SRAM pin, the AHB slave beside
-its pins, and a clone of each wide clock gate beside its registers; its wire
-RC is fitted to sign-off's extraction (`runs/layer_rc.rst`); the ECO repairs
-the routed database in rounds on sign-off's own parasitics, balances the
-pix_clk leaves on them and routes again (`runs/eco.rst`, `runs/route6.rst`);
-and a last clock round sets the skew of the worst setup paths, splits spread
-clock leaves and mends slew nets (`runs/clock_round.rst`). The integration
-notes cover both revisions.
+modes, both outlines taken to the GDS with their hand-off views, the
+sign-off of the base outline under release 1.0's constraints (`hresetn` at
+6 ns), and the strip outline (strip-11) under the specification's, all but
+one tool item. The flow places the pixel pins over the logic that takes
+them, a buffer beside every used SRAM pin, the AHB slave beside its pins, and
+a clone of each wide clock gate beside its registers; its wire RC is fitted
+to sign-off's extraction (`runs/layer_rc.rst`); the ECO repairs the routed
+database in rounds on sign-off's own parasitics, balances the pix_clk leaves
+on them and routes again (`runs/eco.rst`, `runs/route10.rst`); and a last
+clock round sets the skew of the worst setup paths, splits spread clock
+leaves and mends slew nets (`runs/clock_round.rst`). The integration notes
+cover both revisions.
 
-Open, in the strip only, each with its figure, cause and attempts in
-`signoff/pending`:
+Open, each with its figure, cause and attempts in `signoff/pending` where it
+has a row:
 
-- Setup, -0.099 ns on 6 endpoints. No repair round can follow the clock
-  round in the strip: every one after the second stops in repair_timing with
-  RSZ-0074 on one net.
-- The pix_clk tree: insertion 4.128 ns, skew 1.112 ns and port skew 0.830 ns
-  at ss. The gated trees in the spine sit behind trunk nets that the router
-  lays up to 2.3 times their pins' box.
-- The ss extraction reads one port net as partial, a tool item, with
-  `make spef-nets` in its place.
+- The base: no layout of the current flow has a sign-off verdict. The base
+  that ships (route-6c) holds `hresetn` to 6 ns, not 9 ns, and was not
+  checked for hold between the clocks in shift and capture. Route-13 was in
+  its clock round's detailed route when this was written, and that round's
+  own view put the latest pix_clk leaf at 3.842 ns, over the 3.8 ns limit
+  (`runs/release_run3.rst`).
+- The strip: the ss extraction reads one port net as partial, a tool item,
+  with `make spef-nets` in its place.
 
 Known weaknesses:
 
@@ -185,11 +175,18 @@ Known weaknesses:
   The `test_mode_reset` run makes that pulse and still passes with 101 in,
   because that word is never read, but no proof covers 28 or 101 in test
   mode.
-- The base meets setup by 0.028 ns and pix_clk insertion by 0.021 ns at ss,
-  so little is left for a change to the layout.
-- The clock round judges its own edits with no wire on the nets it changes,
-  so their effect shows only in sign-off: two of its versions broke setup,
-  hold or the insertion limit there and were changed (`runs/clock_round.rst`).
+- Route-6c meets setup by 0.028 ns and pix_clk insertion by 0.021 ns at ss,
+  and strip-11 meets setup by 0.036 ns and hold by 0.012 ns (the hresetn
+  synchronizer's capture-mode hold at ff), so little is left for a change to
+  the layout.
+- The clock round judges its own edits with the wires of the nets it
+  changes taken as they were, so their effect shows only in sign-off. In
+  strip-10 its reroute of one net for two antenna diodes cost 0.137 ns and
+  the round's +0.030 ns became -0.084 ns; it now keeps a rerouted net's old
+  guides unless the new ones are at most 50 um longer (strip-11: +0.036 ns).
+  It bounds the skew and hold it leaves, not the insertion delay: route-13's
+  round put the latest pix_clk leaf at 3.842 ns in its own view
+  (`runs/release_run3.rst`).
 - The incremental router lays some rerouted nets several times longer than
   their pins ask (2.2 mm for a 459 um net in route-6), and taking such nets
   up and routing them again gave the same paths.
@@ -210,9 +207,9 @@ Known weaknesses:
   rounds or at sign-off.
 - The strip's latest pix_clk leaf is 3.666 ns on the global route estimate
   (strip-5), above the 3.5 ns set for starting detailed routing.
-- The base's detailed route took 8,886 s in route-8, an hour of it on one
-  cluster of about 60 markers that few workers served (`runs/release_run2.rst`).
-  The cause was not traced.
+- The base's detailed route took 8,886 s in route-8 and 4,699 s in route-13
+  on a faster machine, much of it on one cluster of about 60 markers that
+  few workers served (`runs/release_run2.rst`). The cause was not traced.
 - Every detailed route on a routed block costs 20 to 40 minutes whatever it
   routes: pin access of the whole block, then 10 to 14 iterations from
   11,000 to 18,000 markers (strip-5's antenna rounds took 19 to 41 minutes
@@ -222,23 +219,28 @@ Known weaknesses:
   (`flow/antennas.tcl`). In route-9 the antenna nets fell from 181 to 54 to
   16 over two rounds that way (`runs/route10.rst`).
 - A repair round's own view is not sign-off's. The nets it reroutes are read
-  with placement estimates, and its incremental global route can lay a
-  taken-up net far around congestion: route-9 and strip-6 read -0.05 to
-  -0.12 ns in the rounds' views and -1.83 and -1.37 ns on sign-off's
-  extraction, and strip-7, with estimates and the taken-up nets' guides
-  restored, -0.922 ns. The rounds now give every net with unchanged pins its
-  old guides back when its new ones are over 1.5 times as long; whether that
-  is enough was not known when this was written.
-- Each repair round's detailed route stops once with DRT-1231 on the same
-  pin (`u_lattice.low_term[133]/RESET_B` in the base,
-  `u_psum_ctrl.stored_q[68]/RESET_B` in the strip) and starts again, about
-  12 minutes lost a round. The cause was not traced.
-- The hresetn synchronizer meets its 12 ns bound by +0.01 ns (strip trial)
-  and +0.20 ns (route-8) at global route, and its capture-mode hold at ff
-  was +0.01 ns on route-8's global route estimate. The padded crossing into
-  `u_cfg_sync.grid_changed_q` meets its 12 ns bound by +0.01 ns there.
-- `make signoff` runs both outlines side by side. Both of its runs from an
-  empty build were stopped before any sign-off step.
+  with placement estimates. With detoured guides restored, the strip's first
+  round read -0.118 ns in its view and -0.217 ns on sign-off's extraction
+  (strip-7, before the restore of every net: -0.922 ns), but the base's
+  read -0.033 and -0.376 ns: its setup repair had put a chain of 19 buf_2
+  on a side branch of a critical net, each about 0.18 ns on sign-off's
+  extraction, and `-skip_buffer_removal` keeps later rounds from taking it
+  out (`runs/release_run3.rst`).
+- A third repair round stops in repair_timing with RSZ-0074 (the global
+  route of a net reaches one of its two pins) in both outlines, so both go
+  from their second round to the clock round.
+- A repair round's detailed route can stop with DRT-1231 on a reset pin
+  (`u_lattice.low_term[133]/RESET_B` in the base,
+  `u_psum_ctrl.stored_q[68]/RESET_B` in the strip; twice in route-13's second
+  round) and starts again, about 12 minutes lost each time. The cause was
+  not traced.
+- The hresetn synchronizer meets its 12 ns bound by +0.159 ns in strip-11's
+  sign-off and its capture-mode hold at ff by +0.012 ns, the strip's worst
+  hold.
+- `make signoff` runs both outlines side by side. Its third run from an
+  empty build laid out and signed off the strip in 175 minutes; the base,
+  with its 4,699 s detailed route and 52 to 56 minute repair rounds, did not
+  end in the same session (`runs/release_run3.rst`).
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The base is built with 8 threads and the strip with 6. `make signoff` keeps
