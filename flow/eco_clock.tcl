@@ -143,6 +143,7 @@ proc register_clock_pin { inst } {
 
 set skew_limit $::env(ECO_SKEW_LIMIT)
 set hold_floor $::env(ECO_HOLD_FLOOR)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 # Swaps go on until setup has this margin, since the round's own routing
 # moves the slack by a few picoseconds: a first version that stopped at
 # zero left route-6 at +0.002 ns in its own view and +0.0002 ns at sign-off.
@@ -181,6 +182,10 @@ for { set round 1 } { $round <= 10 } { incr round } {
   }
   set hold_limit [expr { min([dict get $state hold], $hold_floor) }]
   set skew_cap [expr { max([dict get $state skew], $skew_limit) }]
+  # The latest pix_clk leaf stays within the specification's insertion
+  # delay: route-13's round, bounded in skew only, took it from 3.732 to
+  # 3.842 ns with a slower root on the capture side of its worst path.
+  set insertion_cap [expr { max([dict get $state latest], $insertion_limit) }]
   set best {}
   dict for { name direction } $candidates {
     set inst [$block findInst $name]
@@ -192,6 +197,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
       replace_cell [get_cells $name] $master
       set trial [timing_state]
       if { [dict get $trial hold] >= $hold_limit && [dict get $trial skew] <= $skew_cap
+        && [dict get $trial latest] <= $insertion_cap
         && ([dict get $trial wns] > [dict get $state wns] + 0.002
           || ([dict get $trial wns] >= [dict get $state wns] && [dict get $trial tns] > [dict get $state tns] + 0.002)) } {
         if { $best == {} || [dict get $trial wns] > [dict get [lindex $best 2] wns] + 0.002

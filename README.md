@@ -184,9 +184,11 @@ Known weaknesses:
   strip-10 its reroute of one net for two antenna diodes cost 0.137 ns and
   the round's +0.030 ns became -0.084 ns; it now keeps a rerouted net's old
   guides unless the new ones are at most 50 um longer (strip-11: +0.036 ns).
-  It bounds the skew and hold it leaves, not the insertion delay: route-13's
-  round put the latest pix_clk leaf at 3.842 ns in its own view
-  (`runs/release_run3.rst`).
+  Route-13's round, bounded in skew and hold only, put the latest pix_clk
+  leaf at 3.842 ns in its own view; it now keeps it within the
+  specification's 3.8 ns, and on route-13's input it then stops at
+  -0.024 ns on `u_lattice.stage3_pair_sum_q[32]`, the path of the base's
+  rebuffer chain (a scratch run of the round alone, `runs/release_run3.rst`).
 - The incremental router lays some rerouted nets several times longer than
   their pins ask (2.2 mm for a 459 um net in route-6), and taking such nets
   up and routing them again gave the same paths.
