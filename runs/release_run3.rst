@@ -217,6 +217,28 @@ no final database and no verdict. On sign-off's extraction of its second
 round, ``hresetn`` to ``u_cfg_sync.u_hclk_reset_sync.meta_q/D`` met its
 12 ns bound by +0.25 ns at ss (the flow's report, not a sign-off run).
 
+The clock round bounded in insertion delay
+------------------------------------------
+
+The clock round now rejects a swap that takes the latest pix_clk leaf, in
+its own view at ss, past the specification's 3.8 ns
+(``CLOCK_INSERTION_LIMIT``) or past where it stood, whichever is later
+(``flow/eco_clock.tcl``, commit ff3bd71; an input of the clock round stage
+only). The round alone, run on route-13's second-round database and
+extraction in a scratch folder (4 threads, no route):
+
+::
+
+    clock round: skew round 3, clock_balance_522 from sky130_fd_sc_hd__clkbuf_4 to sky130_fd_sc_hd__clkbuf_8, setup WNS -0.024 ns, TNS -0.024 ns, hold WNS 0.003 ns, pix_clk 3.732 ns latest with 0.536 ns skew at ss
+    clock round: skew round 4, 6 clock cells tried, none helps
+
+So with the limit kept the base's round ends at -0.024 ns in its own view,
+on ``u_lattice.stage3_pair_sum_q[32]``: the path through the 19-buffer chain
+of the first repair round. Strip-10's and strip-11's rounds stayed at
+3.616 ns, under the bound, so their swaps should not change; the strip's
+clock round was not run again with it. Route-13's clock round, which was
+running when the change was made, had started with the unbounded version.
+
 Strip-11's sign-off
 -------------------
 

@@ -159,8 +159,9 @@ has a row:
   that ships (route-6c) holds `hresetn` to 6 ns, not 9 ns, and was not
   checked for hold between the clocks in shift and capture. Route-13 was in
   its clock round's detailed route when this was written, and that round's
-  own view put the latest pix_clk leaf at 3.842 ns, over the 3.8 ns limit
-  (`runs/release_run3.rst`).
+  own view put the latest pix_clk leaf at 3.842 ns, over the 3.8 ns limit;
+  the round bounded in insertion delay reads -0.024 ns of setup on the same
+  input (`runs/release_run3.rst`).
 - The strip: the ss extraction reads one port net as partial, a tool item,
   with `make spef-nets` in its place.
 
