@@ -315,7 +315,7 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - not recorded
    * - route-13
      - third release run (``make signoff`` from an empty build, commit a82722f), base; clock round after the second repair round (commit 2c4a1fd)
-     - clock round's detailed route, stopped at 53 markers; third repair round stopped with RSZ-0074
+     - clock round's detailed route, stopped at 53 markers when the round was changed; third repair round stopped with RSZ-0074
      - -0.235 (sign-off's extraction of the second round), +0.035 in the clock round's view
      - -0.757 (second round, sign-off's extraction)
      - +0.003 (same)

@@ -212,8 +212,9 @@ over the specification's 3.8 ns at ss.
 Its detailed route then fell from 936 to 80 markers in ten iterations and
 stayed at 53 to 55 for several more, each 6 to 13 minutes long with one
 worker busy (cpu time equal to elapsed time), as in route-8's first
-detailed route. It was stopped at the end of the session, so route-13 has
-no final database and no verdict. On sign-off's extraction of its second
+detailed route. It was stopped there once the clock round had changed
+(below), since the stage has to run again with the new round; so route-13
+has no final database and no verdict. On sign-off's extraction of its second
 round, ``hresetn`` to ``u_cfg_sync.u_hclk_reset_sync.meta_q/D`` met its
 12 ns bound by +0.25 ns at ss (the flow's report, not a sign-off run).
 

@@ -40,10 +40,12 @@ run's first strip sign-off (strip-10, -0.084 ns of setup), strip-11 ends
 `SIGNOFF OPEN dpu_strip: 30 passed; open: parasitics` (`OUTLINES=strip make
 signoff` at commit 3c312b3), with `hresetn` at the AHB inputs' 9 ns and hold
 on the crossings in shift and capture. The one open item is the tool item on
-the ss extraction of one port net. The base of that run (route-13) had no
-verdict when this was written: its third repair round stopped with
-RSZ-0074, and its clock round after the second round was still in its
-detailed route. So the base revision that ships is still release 1.0's
+the ss extraction of one port net. Strip-11's clock round ran before the
+round's bound on insertion delay (commit ff3bd71); it stayed at 3.616 ns,
+under the bound. The base of that run (route-13) has no verdict: its third repair round
+stopped with RSZ-0074, and its clock round after the second round was
+stopped in its detailed route when the clock round was changed to keep the
+insertion delay within 3.8 ns. So the base revision that ships is still release 1.0's
 route-6c, which is not signed off at the AHB inputs' 9 ns on `hresetn`.
 
 ## Targets and results
@@ -157,8 +159,8 @@ has a row:
 
 - The base: no layout of the current flow has a sign-off verdict. The base
   that ships (route-6c) holds `hresetn` to 6 ns, not 9 ns, and was not
-  checked for hold between the clocks in shift and capture. Route-13 was in
-  its clock round's detailed route when this was written, and that round's
+  checked for hold between the clocks in shift and capture. Route-13 was
+  stopped in its clock round's detailed route, and that round's
   own view put the latest pix_clk leaf at 3.842 ns, over the 3.8 ns limit;
   the round bounded in insertion delay reads -0.024 ns of setup on the same
   input (`runs/release_run3.rst`).
