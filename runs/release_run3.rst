@@ -236,8 +236,11 @@ extraction in a scratch folder (4 threads, no route):
 So with the limit kept the base's round ends at -0.024 ns in its own view,
 on ``u_lattice.stage3_pair_sum_q[32]``: the path through the 19-buffer chain
 of the first repair round. Strip-10's and strip-11's rounds stayed at
-3.616 ns, under the bound, so their swaps should not change; the strip's
-clock round was not run again with it. Route-13's clock round, which was
+3.616 ns, under the bound. The strip's clock round was run again with it at
+commit 8bcbdd9 (1,886 s): the same two swaps, 0 router markers, and a
+database byte-identical to strip-11's, since the final, GDS and view stages
+that read it all stayed up to date and the views equal the committed ones
+(``cmp``). Route-13's clock round, which was
 running when the change was made, had started with the unbounded version.
 
 Strip-11's sign-off

@@ -41,8 +41,9 @@ run's first strip sign-off (strip-10, -0.084 ns of setup), strip-11 ends
 signoff` at commit 3c312b3), with `hresetn` at the AHB inputs' 9 ns and hold
 on the crossings in shift and capture. The one open item is the tool item on
 the ss extraction of one port net. Strip-11's clock round ran before the
-round's bound on insertion delay (commit ff3bd71); it stayed at 3.616 ns,
-under the bound. The base of that run (route-13) has no verdict: its third repair round
+round's bound on insertion delay (commit ff3bd71); run again with the bound,
+it wrote a byte-identical database, so strip-11 is also the strip of the
+current flow. The base of that run (route-13) has no verdict: its third repair round
 stopped with RSZ-0074, and its clock round after the second round was
 stopped in its detailed route when the clock round was changed to keep the
 insertion delay within 3.8 ns. So the base revision that ships is still release 1.0's
