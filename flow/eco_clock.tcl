@@ -74,6 +74,95 @@ proc touch_inst { inst } {
 set start_state [timing_state]
 puts "clock round: before, [state_text $start_state]"
 
+# Every edit below happens inside the incremental global route, which then
+# sees each net whose pins change.
+set guides_before [snapshot_guides]
+global_route -start_incremental
+
+# BUFFER CHAINS
+# repair_timing can string buffers in series, each driving only the next,
+# in a small patch of the core: route-13's first repair round put 19 buf_2
+# (rebuffer16695 to rebuffer16713) within 51 um ahead of two earlier
+# buffers on the path from _29631_/Y to u_lattice.stage3_pair_sum_q[32],
+# 3.87 ns for the 21, and sign-off's extraction of its second round read
+# -0.235 ns there; strip-11's second round had 15 (rebuffer13090 on) within
+# 26 um, 2.48 ns, at -0.008 ns. Such a chain repeats no wire and isolates
+# no load but its last one. A chain of at least ECO_CHAIN_LENGTH buffers
+# whose cells lie within ECO_CHAIN_SPAN (half-perimeter) and whose end
+# misses the setup margin keeps its last buffer, now fed by the chain's
+# input net, and loses the rest. A repeater chain on a long wire spaces
+# its buffers hundreds of micrometres apart, so the span keeps it.
+proc chain_buffer { inst } {
+  return [regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]]
+}
+proc chain_next { inst } {
+  set net [[$inst findITerm X] getNet]
+  if { $net == "NULL" || [$net getSigType] == "CLOCK" || [llength [$net getITerms]] != 2
+    || [llength [$net getBTerms]] != 0 } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] != $inst && [chain_buffer [$iterm getInst]] && [[$iterm getMTerm] getName] == "A" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set chain_length $::env(ECO_CHAIN_LENGTH)
+set chain_span [expr { round($::env(ECO_CHAIN_SPAN) * $dbu) }]
+set fed [dict create]
+foreach inst [$block getInsts] {
+  if { [chain_buffer $inst] } {
+    set next [chain_next $inst]
+    if { $next != "" } {
+      dict set fed [$next getName] 1
+    }
+  }
+}
+set chains {}
+foreach inst [$block getInsts] {
+  if { ![chain_buffer $inst] || [dict exists $fed [$inst getName]] } {
+    continue
+  }
+  set chain [list $inst]
+  while { [set next [chain_next [lindex $chain end]]] != "" } {
+    lappend chain $next
+  }
+  if { [llength $chain] < $chain_length } {
+    continue
+  }
+  set xs [lmap cell $chain { lindex [$cell getLocation] 0 }]
+  set ys [lmap cell $chain { lindex [$cell getLocation] 1 }]
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set slack [get_property [get_pins [[lindex $chain end] getName]/X] slack_max]
+  if { $span > $chain_span || ![finite $slack] || $slack >= $::env(ECO_SETUP_MARGIN) } {
+    continue
+  }
+  lappend chains $chain
+  puts [format "clock round: chain of %d buffers from %s to %s within %.0f um, %.3f ns at its end" [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName] [expr { double($span) / $dbu }] $slack]
+}
+set chain_cells 0
+foreach chain $chains {
+  set input_net [[[lindex $chain 0] findITerm A] getNet]
+  set last_input [[lindex $chain end] findITerm A]
+  $last_input disconnect
+  $last_input connect $input_net
+  dict set touched_nets [$input_net getName] 1
+  foreach inst [lrange $chain 0 end-1] {
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr chain_cells
+  }
+}
+if { [llength $chains] > 0 } {
+  puts "clock round: $chain_cells chain buffers removed, [state_text [timing_state]] (new wires estimated as none)"
+}
+
 # CLOCK SKEW OF THE WORST SETUP PATHS
 # The clock balance of the repair rounds weakens whole gated trees and
 # pads leaves without looking at the paths between them: in route-6 it gave
@@ -220,11 +309,6 @@ for { set round 1 } { $round <= 10 } { incr round } {
   incr swaps
   puts "clock round: skew round $round, $name from $original to $master, [state_text $trial]"
 }
-
-# The edits below change nets, so they happen inside the incremental global
-# route, which then sees each net whose pins change.
-set guides_before [snapshot_guides]
-global_route -start_incremental
 
 # LEAF SPLIT
 # A leaf whose registers lie far apart has a long net and a slow edge at
