@@ -358,12 +358,12 @@ eco4: $(ECO_REPAIR_LAST_$(OUTLINE))
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(ECO4_INPUT) -j 3 --out $(RESULTS_DIR)/eco4_parasitics \
 	  && ls $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef)
 	$(call stage,eco4,$(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_SPEF_DIR)/ss_100C_1v60.spef $(ECO4_SPEF_DIR)/ff_n40C_1v95.spef \
-	  $(SDC_FILES) flow/eco_clock.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_5_eco.odb,$(ROUTE_VARS) $(ECO4_VARS),\
+	  $(SDC_FILES) flow/eco_clock.tcl flow/eco_clock_route.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_5_eco.odb,$(ROUTE_VARS) $(ECO4_VARS),\
 	  mkdir -p $(ECO4_DIR) && cp $(RESULTS_DIR)/$(ECO4_INPUT).odb $(ECO4_DIR)/5_route.odb && \
 	  export RESULTS_DIR=$(ECO4_DIR) REPORT_DIR=$(ECO4_DIR)/reports ECO_SPEF_DIR=$(ECO4_SPEF_DIR) && \
 	  status=1; $(OPENROAD) flow/eco_clock.tcl && cp $(ECO4_DIR)/5_2_eco_grt.odb $(ECO4_DIR)/5_2_eco_try.odb && \
 	  for attempt in 1 2 3 4 5 6; do \
-	    ECO_ANTENNA_ROUNDS=6 ECO_ROUTE_ODB=$(ECO4_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    ECO_ANTENNA_ROUNDS=6 ECO_ROUTE_ODB=$(ECO4_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_clock_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || break; echo "eco4: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO4_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_5_eco.odb)
 

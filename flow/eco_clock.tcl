@@ -143,6 +143,7 @@ foreach inst [$block getInsts] {
     [[lindex $chain 0] getName] [[lindex $chain end] getName] [expr { double($span) / $dbu }] $slack]
 }
 set chain_cells 0
+set removed {}
 foreach chain $chains {
   set input_net [[[lindex $chain 0] findITerm A] getNet]
   set last_input [[lindex $chain end] findITerm A]
@@ -154,11 +155,17 @@ foreach chain $chains {
     foreach iterm [$inst getITerms] {
       $iterm disconnect
     }
+    lappend removed [$inst getName] [$output_net getName]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
     incr chain_cells
   }
 }
+# The routing session reads sign-off's extraction again, which still names
+# these cells and nets (flow/eco_route.tcl).
+set file [open $results_dir/eco_removed.txt w]
+puts $file [join $removed \n]
+close $file
 if { [llength $chains] > 0 } {
   puts "clock round: $chain_cells chain buffers removed, [state_text [timing_state]] (new wires estimated as none)"
 }
