@@ -367,7 +367,38 @@ eco4: $(ECO_REPAIR_LAST_$(OUTLINE))
 	    [ $$status -eq 3 ] || break; echo "eco4: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
 	  cp $(ECO4_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_5_eco.odb)
 
-ECO_LAST_base = eco4
+# HOLD PATCH
+# Hold paths under ECO_HOLD_PATCH ns on sign-off's extraction of the clock
+# round's database get a slower delay cell of the same footprint in place
+# of one on their data path (flow/eco_hold.tcl); only the swapped cells'
+# nets are routed again. The base takes it after its clock round: route-14
+# missed hold at ff in shift and capture by 0.0007 ns where the flow's view
+# read +0.003 ns. The strip met that hold by +0.012 ns and ends at its
+# clock round.
+ECO_HOLD_PATCH = 0.02
+ECO_RESULT_eco5 = 5_6_eco
+ECO5_DIR = $(RESULTS_DIR)/eco5
+ECO5_SPEF_DIR = $(RESULTS_DIR)/eco5_parasitics/parasitics
+ECO5_VARS = ECO_HOLD_PATCH ECO_SETUP_MARGIN
+export ECO_HOLD_PATCH
+
+.PHONY: eco5
+
+eco5: eco4
+	$(call stage,eco5_parasitics,$(RESULTS_DIR)/5_5_eco.odb $(SIGNOFF_CONFIG),$(ECO5_SPEF_DIR)/ss_100C_1v60.spef,OUTLINE,\
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_5_eco -j 3 --out $(RESULTS_DIR)/eco5_parasitics \
+	  && ls $(ECO5_SPEF_DIR)/ss_100C_1v60.spef $(ECO5_SPEF_DIR)/ff_n40C_1v95.spef)
+	$(call stage,eco5,$(RESULTS_DIR)/5_5_eco.odb $(ECO5_SPEF_DIR)/ss_100C_1v60.spef $(ECO5_SPEF_DIR)/ff_n40C_1v95.spef \
+	  $(SDC_FILES) flow/eco_hold.tcl flow/eco_route.tcl flow/antennas.tcl flow/guides.tcl flow/guide_restore.tcl flow/common.tcl flow/layer_rc.tcl,$(RESULTS_DIR)/5_6_eco.odb,$(ROUTE_VARS) $(ECO5_VARS),\
+	  mkdir -p $(ECO5_DIR) && cp $(RESULTS_DIR)/5_5_eco.odb $(ECO5_DIR)/5_route.odb && \
+	  export RESULTS_DIR=$(ECO5_DIR) REPORT_DIR=$(ECO5_DIR)/reports ECO_SPEF_DIR=$(ECO5_SPEF_DIR) && \
+	  status=1; $(OPENROAD) flow/eco_hold.tcl && cp $(ECO5_DIR)/5_2_eco_grt.odb $(ECO5_DIR)/5_2_eco_try.odb && \
+	  for attempt in 1 2 3 4 5 6; do \
+	    ECO_ANTENNA_ROUNDS=6 ECO_ROUTE_ODB=$(ECO5_DIR)/5_2_eco_try.odb $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || break; echo "eco5: routing again in attempt $$attempt"; done; [ $$status -eq 0 ] && \
+	  cp $(ECO5_DIR)/5_2_eco.odb $(RESULTS_DIR)/5_6_eco.odb)
+
+ECO_LAST_base = eco5
 ECO_LAST_strip = eco4
 FINAL_INPUT = $(RESULTS_DIR)/$(ECO_RESULT_$(ECO_LAST_$(OUTLINE))).odb
 export FINAL_INPUT
