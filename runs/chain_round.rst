@@ -133,3 +133,59 @@ clkdlybuf4s25_1: hold +0.0023 to +0.0358 ns in its view, setup WNS
 nets. ``signoff run --only slack`` on its final database (own ``--out``):
 setup +0.0348 ns, hold +0.0334 ns, ``hresetn`` at ss in func +0.133 ns.
 The strip ends at its clock round, since it meets that hold.
+
+Sign-off of route-15 and strip-12
+---------------------------------
+
+``make signoff`` at commit 80c7d1b (route-15's views and the pending list
+committed; every stage up to date, so only ``signoff run`` and the own
+checks ran, 26 minutes):
+
+::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN dpu_strip (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record
+    own checks passed: strip:power_sources base:power_sources base:clock_report strip:clock_report strip:scan_shift strip:xcheck strip:outline strip:spef_nets base:scan_shift base:xcheck base:outline base:spef_nets strip:pin_compare
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's ``report.json`` and the own checks)
+     - route-15
+     - strip-12
+   * - setup, worst over modes and corners (ns)
+     - +0.0348 (``u_cordic.y_q[20]/D``, func, ss)
+     - +0.0366
+   * - hold, worst (ns)
+     - +0.0334 (``hresetn`` to its synchronizer, shift and capture, ff)
+     - +0.0121 (the same path)
+   * - ``hresetn`` to ``u_cfg_sync.u_hclk_reset_sync.meta_q/D``, func, ss (ns)
+     - +0.133 (``signoff run --only slack`` on the same database)
+     - +0.159
+   * - pix_clk insertion, skew at ss (ns)
+     - 3.563, 0.367
+     - 3.616, 0.604
+   * - pix_clk mean arrival at ss, tt, ff (ns)
+     - 3.274, 1.835, 1.200
+     - 3.277, 1.834, 1.205
+   * - hclk mean arrival at ss, tt, ff (ns)
+     - 1.542, 0.851, 0.568
+     - 1.583, 0.872, 0.582
+   * - port skew (ns), clock slew at tt (ps)
+     - 0.229, 121
+     - 0.404, 127
+   * - power, workload run, tt (mW)
+     - 84.71
+     - 85.26
+   * - static IR drop, worst rail
+     - 7.68 mV (0.43 %)
+     - 6.09 mV (0.34 %)
+   * - standard cells (um2), wire (um)
+     - 490,838, 3,020,989
+     - 492,889, 3,024,238
+   * - utilization, aspect
+     - 43.16 %, 2.4988
+     - 49.35 %, 2.1867
+   * - nets of the ss SPEF whole (``make spef-nets``)
+     - 42,496
+     - 42,559 (sign-off reads ``HRDATA[19]`` as partial: the tool item)
