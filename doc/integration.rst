@@ -18,12 +18,10 @@ Status
 
 The sign-off state of each revision is given in the README, sections Targets
 and results and Releases. Measured figures name the run they come from:
-route-6c (release 1.0's base, after its repair rounds and the clock round)
-for the base, and strip-11 (the third release run's strip, with its clock
-round run again) for the strip. The base views were signed off with
-``hresetn`` at 6 ns of input delay and without hold on the crossings in
-shift and capture; the strip views with the AHB inputs' 9 ns and those hold
-checks, and the strip ends with one tool item open.
+route-15 for the base and strip-12 for the strip, both signed off by one
+``make signoff`` with ``hresetn`` at the AHB inputs' 9 ns and hold on the
+crossings in shift and capture. The base is signed off; the strip ends with
+one tool item open.
 
 Outlines
 --------
@@ -172,31 +170,31 @@ against the figures below.
 
    * - Clock
      - Corner
-     - base, route-6c (ns)
-     - strip, strip-11 (ns)
+     - base, route-15 (ns)
+     - strip, strip-12 (ns)
    * - pix_clk
      - ss_100C_1v60
-     - 3.450
+     - 3.274
      - 3.277
    * - pix_clk
      - tt_025C_1v80
-     - 1.925
+     - 1.835
      - 1.834
    * - pix_clk
      - ff_n40C_1v95
-     - 1.263
+     - 1.200
      - 1.205
    * - hclk
      - ss_100C_1v60
-     - 3.295
+     - 1.542
      - 1.583
    * - hclk
      - tt_025C_1v80
-     - 1.819
+     - 0.851
      - 0.872
    * - hclk
      - ff_n40C_1v95
-     - 1.191
+     - 0.568
      - 0.582
 
 The figures come from ``make clock-report`` (``scripts/clock_report.tcl``) on
@@ -328,12 +326,11 @@ from the input delay, so the path from the pin to the synchronizer has
 3 ns. The flow places that synchronizer beside the pin. In shift and capture
 the tester drives ``hresetn`` on pix_clk's budget.
 
-The base views (release 1.0's route-6c) were signed off with 6 ns of input
-delay on ``hresetn``, not 9 ns, and without a hold check on the paths
-between the clocks in shift and capture, so a top that uses them must
-deliver ``hresetn`` within 6 ns of the hclk edge. The strip views
-(strip-11) were judged at 9 ns, with +0.159 ns left on the path to the
-synchronizer at ss.
+Both revisions' views were signed off with ``hresetn`` at 9 ns: the path to
+the synchronizer has +0.133 ns left at ss in the base (route-15) and
++0.159 ns in the strip (strip-12), and its hold in shift and capture at ff
++0.033 and +0.012 ns. Release 1.0's base views (route-6c) were signed off
+at 6 ns only.
 
 The pixel link never stalls. ``pixel_ready`` is high whenever the pix_clk
 side is out of reset, so the readout must not rely on backpressure. The depth
@@ -405,10 +402,10 @@ adds to it, and the chip budget must allow for it.
    * - Revision
      - Feed points, die x
      - Static drop, worst rail
-   * - base (route-6c)
+   * - base (route-15)
      - 0.80 and 4,199.46
      - 7.68 mV (0.43 %)
-   * - strip (strip-11)
+   * - strip (strip-12)
      - 0.80 and 3,677.36
      - 6.09 mV (0.34 %)
 

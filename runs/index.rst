@@ -343,6 +343,36 @@ route-3 on, the figures come from the sign-off run on extracted parasitics
      - 0 router markers; routing, DRC, LVS and antenna pass
      - 552,800 (cells 493,000, taps 59,800)
      - 49.35 %
+   * - route-14
+     - route-13's second repair round; clock round with the chain removal (commits 4f09dc5, 293778e)
+     - GDS, views and ``make signoff`` at 33d6f15: SIGNOFF OPEN (hold)
+     - +0.035 (sign-off)
+     - 0
+     - -0.0007 (hresetn synchronizer, shift and capture, ff)
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 551,000 (cells 490,800, taps 60,200)
+     - 43.16 %
+   * - strip-12
+     - strip-11's second repair round; clock round with the chain removal (commits 4f09dc5, 293778e)
+     - GDS, views and ``make signoff`` at 80c7d1b: SIGNOFF OPEN (tool item only)
+     - +0.037 (sign-off)
+     - 0
+     - +0.012
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 552,700 (cells 492,900, taps 59,800)
+     - 49.35 %
+   * - route-15
+     - route-14 with the hold patch round (commit 77f0f6d): one delay cell swapped
+     - GDS, views and ``make signoff`` at 80c7d1b: SIGNOFF PASS
+     - +0.035 (sign-off)
+     - 0
+     - +0.033
+     - 0 (global route)
+     - 0 router markers; routing, DRC, LVS and antenna pass
+     - 551,000 (cells 490,800, taps 60,200)
+     - 43.16 %
 
 Records:
 
@@ -365,7 +395,8 @@ Records:
 - ``release_run2.rst``: the run with the crossings' hold repaired for the test modes and ``hresetn`` at 9 ns (route-8, strip-5), stopped in the first repair rounds, and the cost of their antenna rounds.
 - ``route10.rst``: the repair rounds run again from route-8's and strip-5's detailed routes with their own antenna diodes (route-9, strip-6), what broke sign-off's timing after their first rounds, and the mended rounds (route-10 to route-12, strip-7 to strip-9).
 - ``release_run3.rst``: the third run of ``make signoff`` from an empty build (route-13, strip-10), the clock round's reroute that cost strip-10 its setup, and strip-11's sign-off.
+- ``chain_round.rst``: the buffer chains of the repair rounds and their removal in the clock round (route-14, strip-12), the hold patch round (route-15), and the sign-off of route-15 and strip-12.
 
 The placement density of route-6 is ``base_place.png`` and the routed signal
-wires of route-6c are ``base_route.png``; strip-2's placement is
-``strip_place.png``, and strip-11's wires are ``strip_route.png``.
+wires of route-15 are ``base_route.png``; strip-2's placement is
+``strip_place.png``, and strip-12's wires are ``strip_route.png``.

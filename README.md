@@ -8,7 +8,7 @@ per spot, and votes one depth per spot against its neighbours and the previous
 frame. It runs at 81.6 MHz on sky130hd with nine SRAM macros and an AHB-Lite
 register slave on a 50 MHz bus clock.
 
-![routed base outline, signal wires](runs/base_route.png)
+![routed base outline (route-15), signal wires](runs/base_route.png)
 
 The specification is `doc/plan.rst`, the ports, registers and conflict rules
 are in `doc/interface.rst`, integration notes in `doc/integration.rst`, and
@@ -19,7 +19,7 @@ the design review in `doc/design_review.rst`.
 | Release | Commit | Holds | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | a7706a8 | RTL frozen at 010fe90, the flow of route-6c and strip-2c, both revisions' views, the sign-off configurations and the release record (`runs/release.rst`) | `SIGNOFF PASS dpu` with `hresetn` at 6 ns of input delay, not the AHB inputs' 9 ns, and no hold check on the crossings in shift and capture (run from clean checkouts of aeded0d and 104e3bd); `SIGNOFF OPEN dpu_strip` (setup, pix_clk tree, one tool item) |
-| not released | 3c312b3 | the current flow and RTL (still frozen at 010fe90), strip-11's views in `views/strip`; `views/base` are still release 1.0's route-6c | `SIGNOFF OPEN dpu_strip` with the tool item only (`OUTLINES=strip make signoff`, `runs/release_run3.rst`); the base of this flow (route-13) has no verdict, so no base revision is signed off with `hresetn` at the AHB inputs' 9 ns (miss: route-6c at 9 ns, -1.997 ns on a tree database of the 1.0 flow) |
+| not released | 80c7d1b | the current flow and RTL (still frozen at 010fe90), route-15's views in `views/base` and strip-12's in `views/strip` | `SIGNOFF PASS dpu` for route-15 with `hresetn` at the AHB inputs' 9 ns and hold on the crossings in shift and capture; `SIGNOFF OPEN dpu_strip` for strip-12 with the tool item only (one `make signoff` at 80c7d1b, `runs/chain_round.rst`) |
 
 Since 1.0 the flow routes the clock nets first and holds their routes,
 builds hclk's tree itself, places the hresetn synchronizer at its pin for
@@ -29,80 +29,71 @@ so shift and capture time the paths between the clocks in full, and the flow
 pads them for hold. The repair rounds carry their own antenna diodes,
 estimate the nets they change and give detoured nets their old guides back
 (`runs/route10.rst`). Both outlines follow their second repair round with
-the clock round, which keeps the old guides of every net it reroutes unless
-the new ones are at most 50 um longer. The clock plan as built is in the
-specification's clock tree section, and its review added DR-21 to DR-26.
-Release 1.1 is not made.
+the clock round, which first takes out short chains of buffers in series on
+failing paths, keeps the latest pix_clk leaf within 3.8 ns, and keeps the
+old guides of every net it reroutes unless the new ones are at most 50 um
+longer; the base then has a hold patch round that swaps a delay cell on any
+hold path left under 0.02 ns (`runs/chain_round.rst`). The clock plan as
+built is in the specification's clock tree section, and its review added
+DR-21 to DR-26. Release 1.1 is not made.
 
-The third run of `make signoff` from an empty build (`runs/release_run3.rst`)
-laid out the strip in 145 minutes. With the clock round changed after that
-run's first strip sign-off (strip-10, -0.084 ns of setup), strip-11 ends
-`SIGNOFF OPEN dpu_strip: 30 passed; open: parasitics` (`OUTLINES=strip make
-signoff` at commit 3c312b3), with `hresetn` at the AHB inputs' 9 ns and hold
-on the crossings in shift and capture. The one open item is the tool item on
-the ss extraction of one port net. Strip-11's clock round ran before the
-round's bound on insertion delay (commit ff3bd71); run again with the bound,
-it wrote a byte-identical database, so strip-11 is also the strip of the
-current flow. The base of that run (route-13) has no verdict: its third repair round
-stopped with RSZ-0074, and its clock round after the second round was
-stopped in its detailed route when the clock round was changed to keep the
-insertion delay within 3.8 ns. So the base revision that ships is still release 1.0's
-route-6c, which is not signed off at the AHB inputs' 9 ns on `hresetn`.
+One `make signoff` at commit 80c7d1b signed off both revisions of the
+current flow: `SIGNOFF PASS dpu: 30 passed` for the base (route-15) and
+`SIGNOFF OPEN dpu_strip: 30 passed; open: parasitics` for the strip
+(strip-12), whose one open item is the tool item on the ss extraction of one
+port net. Their layouts came from the stage cache of the third release run
+(`runs/release_run3.rst`): the second repair rounds of that run, then the
+clock round, the base's hold patch round, the final databases and the views
+at commits 293778e and 77f0f6d. No run of `make signoff` from an empty
+build has been made with this flow.
 
 ## Targets and results
 
 Timing is sign-off's, on parasitics extracted from the routed layout, in
-every mode at ss, tt and ff. The strip column is strip-11, from
-`OUTLINES=strip make signoff` at commit 3c312b3 with the stage cache of the
-third release run (`runs/release_run3.rst`; figures in `runs/signoff.csv`).
-The base column is still release 1.0's route-6c (commit a7706a8, the run of
-`runs/release.rst`), which was signed off with `hresetn` at 6 ns of input
-delay and without hold on the crossings in shift and capture: at the AHB
-inputs' 9 ns the 1.0 flow misses the path from `hresetn` to its pix_clk
-synchronizer by 1.997 ns (on a tree database of that flow; route-6c itself
-was not timed again), so that base is not signed off to the specification.
-Route-13, the base of the current flow, reads +0.25 ns on that path on
-sign-off's extraction of its second repair round (the flow's own report, not
-a sign-off verdict).
+every mode at ss, tt and ff. Both columns come from one `make signoff` at
+commit 80c7d1b (figures in `runs/signoff.csv` and `runs/chain_round.rst`),
+with `hresetn` at the AHB inputs' 9 ns and hold on the crossings in shift
+and capture. Release 1.0's base, route-6c, was signed off with `hresetn` at
+6 ns and without those hold checks (`runs/release.rst`); it is replaced by
+route-15.
 
-- **Base outline, route-6c** (release 1.0), with `hresetn` at 6 ns: `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks passed: the clock report (3.779 ns of pix_clk insertion and 0.649 ns of skew at ss), scan shift, xcheck, outline and spef-nets.
-- **Strip outline, strip-11** (commit 3c312b3): `SIGNOFF OPEN dpu_strip (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record`. The own checks passed: the clock report (pix_clk insertion 3.616 ns and skew 0.604 ns at ss), scan shift through the 8 chains, xcheck, outline (49.35 %) and spef-nets. Pin-compare could not run in that run, since the base had no final DEF; run against route-13's second repair round (`make pin-compare PIN_BASE_DEF=...`, the pins are fixed at the floorplan) it passed.
+- **Base outline, route-15**: `SIGNOFF PASS dpu: 30 passed; not applicable: frozen, levels, faults, record`. The own checks passed: the clock report (pix_clk insertion 3.563 ns and skew 0.367 ns at ss), scan shift through the 8 chains, xcheck, outline (43.16 %, aspect 2.4988) and spef-nets.
+- **Strip outline, strip-12**: `SIGNOFF OPEN dpu_strip (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record`. The own checks passed: the clock report (pix_clk insertion 3.616 ns and skew 0.604 ns at ss), scan shift, xcheck, outline (49.35 %), spef-nets and pin-compare against route-15.
 
-| Target | Limit | Base, route-6c (release 1.0) | Strip, strip-11 (3c312b3) |
+| Target | Limit | Base, route-15 (80c7d1b) | Strip, strip-12 (80c7d1b) |
 | --- | --- | --- | --- |
 | cells at synthesis | about 35,000 | 34,886 | 34,886 (same netlist) |
-| `hresetn` input delay in sign-off | 9 ns (AHB inputs) | 6 ns (miss; -1.997 ns at 9 ns on a tree database of the 1.0 flow) | 9 ns, +0.159 ns to its synchronizer at ss |
-| hold between the clocks in shift and capture | checked | not checked (miss) | checked, met |
-| setup, every mode, ss and ff | 0 ns | +0.028 ns | +0.036 ns |
-| hold, every mode | 0 ns | +0.049 ns | +0.012 ns (capture and shift at ff) |
+| `hresetn` input delay in sign-off | 9 ns (AHB inputs) | 9 ns, +0.133 ns to its synchronizer at ss | 9 ns, +0.159 ns |
+| hold between the clocks in shift and capture | checked | checked, met (+0.0334 ns at ff, the hresetn synchronizer) | checked, met (+0.0121 ns, the same path) |
+| setup, every mode, ss and ff | 0 ns | +0.0348 ns | +0.0366 ns |
+| hold, every mode | 0 ns | +0.0334 ns | +0.0121 ns (capture and shift at ff) |
 | recovery and removal, every mode | 0 ns | met | met |
-| pix_clk insertion delay at ss | 3.8 ns at most | 3.779 ns (2.156 at tt, 1.441 at ff) | 3.616 ns (2.038 at tt, 1.364 at ff) |
-| pix_clk skew at ss | 0.7 ns at most | 0.649 ns | 0.604 ns |
-| clock-pin slew at tt | 150 ps | 140 ps | 127 ps |
-| port registers from the mean clock arrival | 0.5 ns | 0.445 ns | 0.404 ns |
+| pix_clk insertion delay at ss | 3.8 ns at most | 3.563 ns (2.001 at tt, 1.317 at ff) | 3.616 ns (2.038 at tt, 1.364 at ff) |
+| pix_clk skew at ss | 0.7 ns at most | 0.367 ns | 0.604 ns |
+| clock-pin slew at tt | 150 ps | 121 ps | 127 ps |
+| port registers from the mean clock arrival | 0.5 ns | 0.229 ns | 0.404 ns |
 | global route overflow | 0 | 0 | 0 |
 | router markers, routing, DRC, LVS | clean | clean | clean |
 | antenna | clean | clean | clean |
 | parasitics complete | every net | pass | HRDATA[19] read as partial at ss only (open, tool item); `make spef-nets` finds every net whole |
 | slew and capacitance | Liberty and SDC limits | met | met |
-| power, workload run, tt | none set | 85.12 mW | 85.26 mW |
+| power, workload run, tt | none set | 84.71 mW | 85.26 mW |
 | static IR drop per rail, met5 straps fed at their ends | 3 % | 7.68 mV (0.43 %) | 6.09 mV (0.34 %) |
-| utilization | base 42 % at 5:2, strip 48 % | 43.19 %, aspect 2.4988 | 49.35 % (limit 48 +- 2) |
+| utilization | base 42 % at 5:2, strip 48 % | 43.16 %, aspect 2.4988 | 49.35 % (limit 48 +- 2) |
 | die area (goal) | base 7,200,000 um2, strip 6,232,863 um2 at most | 7,117,593 um2 | 6,232,863 um2 |
 | same logic and ports as the base scan netlist | `[frozen]` | n/a | pass |
-| pins against the base | north, south and west fixed, east in order | n/a | pass against route-13's second repair round (no base final DEF; see above) |
+| pins against the base | north, south and west fixed, east in order | n/a | pass (against route-15) |
 | bench line cycles | 544 at most | 544 | 544 |
-| testbench runs, gate-level runs | all pass | 14 of 14; 20 of 20 | bench 15 of 15 items, gate-level 22 of 22 items |
-| line and branch coverage | 90 % | 98.8 % and 97.6 % | 98.8 % and 97.8 % |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; 5 proved unreachable, 28 and 101 proved harmless in func mode | 28 of 30, 19 of 20 (same survivors) |
+| testbench runs, gate-level runs | all pass | bench 15 of 15 items, gate-level 22 of 22 items | bench 15 of 15 items, gate-level 22 of 22 items |
+| line and branch coverage | 90 % | 98.8 % and 97.8 % | 98.8 % and 97.8 % |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (survivors 5, 28, 101) | 28 of 30, 19 of 20 (same survivors) |
 | scan shift through all 8 chains, final netlist | pass | pass | pass |
 | no unknown control output after reset, final netlist | pass | pass | pass |
 
-Release 1.0's `make signoff` ran with `build/` linked to the stage cache of
-its working build, and its base was signed off again on its own from a clean
-checkout of 104e3bd (`runs/release.rst`). Strip-11's stages came from the
-third release run's empty build; only its clock round, final database and
-views were made again after the change of commit 02fbee6.
+Both layouts' stages came from the third release run's empty build up to
+the second repair rounds; the clock rounds, the base's hold patch round,
+the final databases and the views were made again with the changes of
+commits 4f09dc5, 293778e and 77f0f6d (`runs/chain_round.rst`).
 
 ## Release 1.0
 
@@ -143,28 +134,22 @@ area, or 48.37 % in the committed strip core of 3,657.5 x 1,672.80 um.
 Closed: the specification, the bit-exact model and its cases, the whole RTL,
 the self-checking testbench, constraints for the func, shift and capture
 modes, both outlines taken to the GDS with their hand-off views, the
-sign-off of the base outline under release 1.0's constraints (`hresetn` at
-6 ns), and the strip outline (strip-11) under the specification's, all but
-one tool item. The flow places the pixel pins over the logic that takes
+sign-off of the base outline (route-15) under the specification's
+constraints, and of the strip outline (strip-12) all but one tool item. The flow places the pixel pins over the logic that takes
 them, a buffer beside every used SRAM pin, the AHB slave beside its pins, and
 a clone of each wide clock gate beside its registers; its wire RC is fitted
 to sign-off's extraction (`runs/layer_rc.rst`); the ECO repairs the routed
 database in rounds on sign-off's own parasitics, balances the pix_clk leaves
 on them and routes again (`runs/eco.rst`, `runs/route10.rst`); and a last
 clock round sets the skew of the worst setup paths, splits spread clock
-leaves and mends slew nets (`runs/clock_round.rst`). The integration notes
+leaves and mends slew nets (`runs/clock_round.rst`), after taking out short
+buffer chains on failing paths; a hold patch round follows in the base
+(`runs/chain_round.rst`). The integration notes
 cover both revisions.
 
 Open, each with its figure, cause and attempts in `signoff/pending` where it
 has a row:
 
-- The base: no layout of the current flow has a sign-off verdict. The base
-  that ships (route-6c) holds `hresetn` to 6 ns, not 9 ns, and was not
-  checked for hold between the clocks in shift and capture. Route-13 was
-  stopped in its clock round's detailed route, and that round's
-  own view put the latest pix_clk leaf at 3.842 ns, over the 3.8 ns limit;
-  the round bounded in insertion delay reads -0.024 ns of setup on the same
-  input (`runs/release_run3.rst`).
 - The strip: the ss extraction reads one port net as partial, a tool item,
   with `make spef-nets` in its place.
 
@@ -179,20 +164,24 @@ Known weaknesses:
   The `test_mode_reset` run makes that pulse and still passes with 101 in,
   because that word is never read, but no proof covers 28 or 101 in test
   mode.
-- Route-6c meets setup by 0.028 ns and pix_clk insertion by 0.021 ns at ss,
-  and strip-11 meets setup by 0.036 ns and hold by 0.012 ns (the hresetn
-  synchronizer's capture-mode hold at ff), so little is left for a change to
-  the layout.
+- Route-15 meets setup by 0.035 ns and hold by 0.033 ns, and strip-12
+  meets setup by 0.037 ns and hold by 0.012 ns (the hresetn synchronizer's
+  capture-mode hold at ff in both), so little is left for a change to the
+  layout.
+- The flow's view and sign-off's differ by a few picoseconds on the same
+  extraction: route-14 read +0.003 ns of hold in the flow and -0.0007 ns in
+  sign-off on the hresetn synchronizer, hence the base's hold patch round at
+  0.02 ns. The strip has no such round; its +0.012 ns is sign-off's.
+- The clock round takes out a chain of four or more buffers in series
+  within 100 um only where its end misses setup, and keeps its last buffer.
+  Other chains stay (a scan of both second rounds found 9 runs of four and
+  3 longer in the base, 6 and 3 in the strip). The repair rounds still make
+  them, since they run without buffer removal (GRT-0703).
 - The clock round judges its own edits with the wires of the nets it
   changes taken as they were, so their effect shows only in sign-off. In
   strip-10 its reroute of one net for two antenna diodes cost 0.137 ns and
   the round's +0.030 ns became -0.084 ns; it now keeps a rerouted net's old
   guides unless the new ones are at most 50 um longer (strip-11: +0.036 ns).
-  Route-13's round, bounded in skew and hold only, put the latest pix_clk
-  leaf at 3.842 ns in its own view; it now keeps it within the
-  specification's 3.8 ns, and on route-13's input it then stops at
-  -0.024 ns on `u_lattice.stage3_pair_sum_q[32]`, the path of the base's
-  rebuffer chain (a scratch run of the round alone, `runs/release_run3.rst`).
 - The incremental router lays some rerouted nets several times longer than
   their pins ask (2.2 mm for a 459 um net in route-6), and taking such nets
   up and routing them again gave the same paths.
@@ -229,24 +218,27 @@ Known weaknesses:
   round read -0.118 ns in its view and -0.217 ns on sign-off's extraction
   (strip-7, before the restore of every net: -0.922 ns), but the base's
   read -0.033 and -0.376 ns: its setup repair had put a chain of 19 buf_2
-  on a side branch of a critical net, each about 0.18 ns on sign-off's
-  extraction, and `-skip_buffer_removal` keeps later rounds from taking it
-  out (`runs/release_run3.rst`).
+  on a critical net, each about 0.18 ns on sign-off's extraction, and
+  `-skip_buffer_removal` keeps later rounds from taking it out
+  (`runs/release_run3.rst`); the clock round now does (`runs/chain_round.rst`).
 - A third repair round stops in repair_timing with RSZ-0074 (the global
   route of a net reaches one of its two pins) in both outlines, so both go
   from their second round to the clock round.
 - A repair round's detailed route can stop with DRT-1231 on a reset pin
   (`u_lattice.low_term[133]/RESET_B` in the base,
   `u_psum_ctrl.stored_q[68]/RESET_B` in the strip; twice in route-13's second
-  round) and starts again, about 12 minutes lost each time. The cause was
-  not traced.
-- The hresetn synchronizer meets its 12 ns bound by +0.159 ns in strip-11's
-  sign-off and its capture-mode hold at ff by +0.012 ns, the strip's worst
-  hold.
+  round; three times in route-14's clock round, on other reset pins) and
+  starts again, about 12 minutes lost each time. The cause was not traced.
+- The hresetn synchronizer meets its 12 ns bound by +0.133 ns in route-15
+  and +0.159 ns in strip-12, and its capture-mode hold at ff by +0.033 and
+  +0.012 ns, each revision's worst hold.
 - `make signoff` runs both outlines side by side. Its third run from an
   empty build laid out and signed off the strip in 175 minutes; the base,
   with its 4,699 s detailed route and 52 to 56 minute repair rounds, did not
-  end in the same session (`runs/release_run3.rst`).
+  end in the same session (`runs/release_run3.rst`), and its clock round
+  took 6,684 s in route-14. So the base of the current flow would take about
+  seven hours from an empty build, an estimate from those stage times; no
+  such run has been made.
 - The SRAMs have a typical view only, so their timing at ss and ff is the
   typical one with a 10 % derate, and their power is what the Liberty states.
 - The base is built with 8 threads and the strip with 6. `make signoff` keeps
@@ -276,8 +268,11 @@ one level, flat, so the sign-off command's timing is the whole timing.
     make guide-check     # own check: every pin of a routed net inside its guides (guide-check-bad: its bad case)
     make eco         # repair on sign-off's own extraction of the routed database, with antenna diodes
                      # (flow/antennas.tcl), incremental route
-                     # (eco2 and eco3: further rounds on the extraction of the round before)
-    make eco4        # the clock round: skew of the worst setup paths, spread leaves, slew nets
+                     # (eco2: a second round on the extraction of the first; eco3, a third, is in
+                     # neither outline's chain, since it stops with RSZ-0074)
+    make eco4        # the clock round: buffer chains on failing paths, skew of the worst setup paths,
+                     # spread leaves, slew nets
+    make eco5        # the base's hold patch round: a slower delay cell on hold paths under 0.02 ns
     make final       # all of the above, then fill, final database, netlist and GDS
     make views       # abstract LEF, Liberty at ss, tt and ff, SPEF, netlists and mode SDCs for a top
     make power-sources   # regenerate the IR-drop feed points of the outline's sign-off configuration
