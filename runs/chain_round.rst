@@ -24,11 +24,12 @@ no hold path, no wire and no load but the last.
 
 A scratch scan of both second-round databases for buffers in series, each
 driving only the next, found 106 such runs of three or more in the base and
-96 in the strip. All but a few are the pin buffers and their repeaters on
-the long nets to the ports and SRAMs, three buffers over 150 to 1,050 um.
-Of the runs of four or more within 100 um, one in each outline ends on a
-path that misses setup: the base's 21 above (-0.235 ns) and 8 buffers
-within 12 um from ``rebuffer16784`` (-0.025 ns), and in the strip 15 buffers
+96 in the strip, 94 and 87 of them runs of three; of those the scan listed
+first by slack, most were pin buffers and repeaters on the long nets to the
+ports and SRAMs (three buffers over 150 to 1,050 um). Of the runs of four or
+more within 100 um, two in the base and one in the strip end on a path that
+misses setup: the base's 21 above (-0.235 ns) and 8 buffers within 12 um
+from ``rebuffer16784`` (-0.025 ns), and in the strip 15 buffers
 within 26 um from ``rebuffer13090`` (2.48 ns, -0.008 ns).
 
 The repair rounds run ``repair_timing -skip_buffer_removal``, since buffer
